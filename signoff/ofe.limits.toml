@@ -115,3 +115,9 @@ macro_mw.fakeram7_64x256 = 2.0
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 30.7
+
+# Outline, fixed at RTL freeze: the L's bounding box, 264.06 x 176.04 um
+# (3:2, top-right quarter notched, from 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 46485.2
