@@ -32,7 +32,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .PHONY: grade synth floorplan place cts route final flow-ci check-floorplan test-check-floorplan clean \
-        model-test cases check-cases unit-test bench-m25 function early ci
+        model-test cases check-cases unit-test bench-m25 random-start function early ci
 
 # LIBERTY
 GRADED = $(GRADE_DIR)/SS/fakeram_256x64.lib
@@ -96,6 +96,10 @@ unit-test:
 bench-m25:
 	tests/run_bench_m25.sh
 
+# The bench's first run from random register values, where no assertion may fire before the reset has acted.
+random-start:
+	tests/run_bench_random_start.sh
+
 function: grade
 	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -109,7 +113,7 @@ ci-flow: flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory test-check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp_legal.odb
 
-ci-function: model-test check-cases unit-test bench-m25 reset-unknowns function
+ci-function: model-test check-cases unit-test bench-m25 random-start reset-unknowns function
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
@@ -195,6 +199,9 @@ eco:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="$(ECO_FILL)" \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_WORK)/logs/asap7/ofe/eco/eco.log
+	ECO_OUT=$(abspath $(ECO_OUT)) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" OPENROAD="$(OPENROAD)" \
+	  scripts/eco_route.sh $(ECO_WORK)/logs/asap7/ofe/eco
+	cp $(ECO_IN)/1_2_yosys.v $(ECO_OUT)/1_2_yosys.v
 	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(ECO_WORK)) GRADE_DIR=$(abspath $(GRADE_DIR)) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco OFE_HEIGHT=$(OFE_HEIGHT) do-6_report do-gds

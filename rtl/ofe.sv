@@ -497,12 +497,23 @@ module ofe #(
 
   // LATER-FRAME BANKS
 
+  // Registers start at random values in simulation, and so does the reset for the first few edges, so the checks
+  // wait until the reset has been held for four edges.
+  logic [2:0] reset_hold = 3'd0;
+  logic       reset_seen;
+  assign reset_seen = reset_hold == 3'd4;
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_hold <= core_reset ? reset_hold + 3'd1 : 3'd0;
+    end
+  end
+
   logic [3:0][7:0] bank_address;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     assign bank_address[bank] = bank_write[bank] ? bank_write_address : bank_read_address[bank];
 
-    bank_users : assert property (@(posedge clk) disable iff (core_reset)
+    bank_users : assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
                                   !(bank_write[bank] && bank_read[bank]));
   end
 
@@ -565,7 +576,7 @@ module ofe #(
     .read_data (flow_read_data)
   );
 
-  flow_users : assert property (@(posedge clk) disable iff (core_reset)
+  flow_users : assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
                                 !(flow_write && warp_flow_read) && !(flow_write && velocity_flow_read) &&
                                 !(warp_flow_read && velocity_flow_read));
 
@@ -589,7 +600,7 @@ module ofe #(
     .read_data (line1_data)
   );
 
-  line_users : assert property (@(posedge clk) disable iff (core_reset)
+  line_users : assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
                                 !(region_write && line_read) && !(line_write && line_read));
 
   // COEFFICIENT MEMORY

@@ -315,9 +315,19 @@ module ofe_sequencer #(
   endgenerate
 
   // CHECKS
+  // Registers start at random values in simulation, and so does the reset for the first few edges, so the checks
+  // wait until the reset has been held for four edges.
+  logic [2:0] reset_hold = 3'd0;
+  logic       reset_seen;
+  assign reset_seen = reset_hold == 3'd4;
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_hold <= reset_q ? reset_hold + 3'd1 : 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (!reset_q && reset_seen) begin
       assert (credits <= CREDITS);
       assert (!(warped_taken && (state != IDLE || filter_busy)));
     end

@@ -115,12 +115,23 @@ module ofe_stream_out (
   assign m_axis_tuser = slot[head_slot][58];
   assign m_axis_tlast = slot[head_slot][59];
 
+  // Registers start at random values in simulation, and so does the reset for the first few edges, so the checks
+  // wait until the reset has been held for four edges.
+  logic [2:0] reset_hold = 3'd0;
+  logic       reset_seen;
+  assign reset_seen = reset_hold == 3'd4;
+  always_ff @(posedge gated_clk) begin
+    if (!reset_seen) begin
+      reset_hold <= reset_q ? reset_hold + 3'd1 : 3'd0;
+    end
+  end
+
   // The sequencer starts a pixel only with a credit, so a beat never meets a full FIFO.
-  fifo_overflow : assert property (@(posedge gated_clk) disable iff (reset_q)
+  fifo_overflow : assert property (@(posedge gated_clk) disable iff (reset_q || !reset_seen)
                                    !beat_valid || count != 5'd16 || load);
 
   // The older beat is always at the head, so the second slot fills only behind a full head.
-  slot_order : assert property (@(posedge gated_clk) disable iff (reset_q)
+  slot_order : assert property (@(posedge gated_clk) disable iff (reset_q || !reset_seen)
                                 !slot_valid[!head_slot] || slot_valid[head_slot]);
 
 endmodule

@@ -671,9 +671,20 @@ module ofe_velocity (
     end
   end
 
+  // Registers start at random values in simulation, and so does the reset for the first few edges, so the checks
+  // wait until the reset has been held for four edges.
+  logic [2:0] reset_hold = 3'd0;
+  logic       reset_seen;
+  assign reset_seen = reset_hold == 3'd4;
+  always_ff @(posedge gated_clk) begin
+    if (!reset_seen) begin
+      reset_hold <= reset_q ? reset_hold + 3'd1 : 3'd0;
+    end
+  end
+
   // The schedule reuses its registers after 16 cycles, so the sums of two
   // pixels must be at least 16 cycles apart.
-  sums_spacing : assert property (@(posedge gated_clk) disable iff (reset_q)
+  sums_spacing : assert property (@(posedge gated_clk) disable iff (reset_q || !reset_seen)
                                   !sums_valid || steps[14:0] == '0);
 
 endmodule

@@ -556,12 +556,23 @@ module ofe_warp (
     end
   end
 
+  // Registers start at random values in simulation, and so does the reset for the first few edges, so the checks
+  // wait until the reset has been held for four edges.
+  logic [2:0] reset_hold = 3'd0;
+  logic       reset_seen;
+  assign reset_seen = reset_hold == 3'd4;
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_hold <= reset_q ? reset_hold + 3'd1 : 3'd0;
+    end
+  end
+
   // ASSERTIONS
   // Every line write comes exactly LATENCY cycles (9, within the specification's
   // bound of 10) after the flow read of its pixel that was not replayed.
-  assert property (@(posedge clk) disable iff (reset_q) !line_write || $past(flow_read & ~stall, LATENCY));
+  assert property (@(posedge clk) disable iff (reset_q || !reset_seen) !line_write || $past(flow_read & ~stall, LATENCY));
 
   // The second read of a straddle never meets a pixel in the clamp stage.
-  assert property (@(posedge clk) disable iff (reset_q) !(bank_valid & bank_straddle & ~bank_second) || !clamp_valid);
+  assert property (@(posedge clk) disable iff (reset_q || !reset_seen) !(bank_valid & bank_straddle & ~bank_second) || !clamp_valid);
 
 endmodule
