@@ -67,10 +67,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed new, resized or moved cells; wires of $cleared nets cleared"
 
-# ROUTING
+# GUIDES
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), which can be repeated on this database.
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_OUT)/6_1_fill.odb
+write_db $::env(ECO_OUT)/eco_placed.odb
 write_sdc $::env(ECO_OUT)/6_1_fill.sdc
