@@ -43,6 +43,144 @@ Floorplan and placement
 Run 7 placed at WNS -34.9 ps in ``func`` with ideal clocks (five endpoints), with
 62.2% of the L core used.
 
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has M9 straps 1.6 um wide at an 8 um pitch, VDD and VSS
+4 um apart, joined to the M1 and M2 cell rails by via stacks. Every M9 strap that
+crosses an SRAM takes the macro's M4 supply pins of its net by a stack from M4 to M9
+on each pin row, so both nets cross every macro at least twice. All stacks are cut
+at a 0.114 um pitch in two columns at most, which keeps the deck's V6 spacing and
+the maximum widths of M5 to M7.
+
+* M8 carries no straps. Along the rails they would cut the rails beneath them off
+  from M9 (PDN-0179), and the deck wants 1 um between an M8 edge of 1 um or more and
+  any other M8 shape, which the M8 pad of each stack breaks.
+* We tried M8 straps along every third pin row of each SRAM, joined to their rows by
+  stacks from M4. The deck passed them, but pdngen gives one stack per row, and at
+  105.1 mW the SRAM pins came out 17.0 mV down (2.42%).
+* No strap lies below M8, as the specification's Implementation targets ask. The
+  floorplan check's layers item also asks for VDD and VSS straps on M8, and reports
+  them missing on this grid.
+
+Sign-off feeds each net over its M9 pins, which are the whole straps, so the drop is
+set by the rails between stacks and by the stacks. The budget uses the typical
+corner that sign-off reads for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - supply and limit
+     - 0.7 V, 2% or 14.0 mV
+   * - load
+     - 105.1 mW (150 mA): run 7's workload power of 89.1 mW, which already counts
+       2 mW for each SRAM, and 2 mW for each SRAM again as margin
+   * - current over the 32,981 um2 L core
+     - 4.55 uA/um2 on average, 2.46 uA per um of VDD rail (rails 0.54 um apart)
+   * - rail, M1 and M2 in parallel (18 nm, 1.268 and 0.832 ohm/sq)
+     - 27.9 ohm/um
+   * - M2-to-M9 stack, two cuts a level (V2 to V8 at 17.2, 17.2, 11.8, 11.8, 8.2,
+       8.2 and 6.3 ohm a cut)
+     - 40 ohm
+   * - M4-to-M9 stack on an SRAM pin row (V5 gets one cut)
+     - 29 ohm
+   * - M9 strap, 1.6 um at 0.401 ohm/sq
+     - 0.25 ohm/um
+
+A rail fed from one end over a length ``L`` drops ``j r L^2 / 2``, and its stack
+carries the current of ``L`` and of half the span beyond. Run 7's worst point, at
+(139.7, 78.6) um in the channel between the line-buffer SRAMs, lay 12.7 um along its
+rail from the channel's only VDD stack. That gives 6.4 mV at the average density of
+89.1 mW against the 17.3 mV measured, so we take a local factor of 2.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 pitch
+     - longest rail from one stack
+     - rail
+     - stack
+     - times 2.7, at 105.1 mW
+   * - 16 um (run 7)
+     - 12.7 um
+     - 5.5 mV
+     - 2.0 mV
+     - 20.3 mV (2.9%)
+   * - 8 um
+     - 6.4 um
+     - 1.4 mV
+     - 1.0 mV
+     - 6.4 mV (0.91%)
+
+Each SRAM draws 9.7 mA at 6.8 mW. A ``fakeram_256x64`` has 55 VDD pin rows under two
+VDD straps, so 110 stacks in parallel, 0.26 ohm and 2.6 mV. The straps' own
+resistance does not enter sign-off's figure. A top grid that feeds each strap at
+points ``D`` apart adds about 1.1 uV times ``D^2`` (``D`` in um), 2.8 mV at 50 um.
+
+We measured the grid on run 7's routed database (commit 86c06ab) with its grid
+removed and rebuilt by ``flow/pdn.tcl``, in OpenROAD's ``analyze_power_grid`` with
+sign-off's layer resistances and instance power from run 7's sign-off. The same
+session on run 7's own grid gives sign-off's 2.48%. Sign-off's ir check also ran on
+the rebuilt database. Its signal wires were not routed again, so the database serves
+for the drop alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - load
+     - VDD
+     - VSS
+   * - run 7 (16 um, M5 and M8 straps over the SRAMs)
+     - 89.1 mW
+     - 17.3 mV (2.48%)
+     - 12.7 mV (1.81%)
+   * - this grid, sign-off's ir check
+     - 89.1 mW
+     - 5.77 mV (0.82%)
+     - 4.94 mV (0.71%)
+   * - this grid
+     - 105.1 mW
+     - 5.77 mV (0.82%), SRAM pins 4.4 mV
+     - 4.94 mV (0.71%)
+
+The worst VDD point is now at the core's west edge, (2.9, 70.5) um, on a rail that runs
+7.2 um from the core's edge to the first VDD strap.
+
+The kit's deck (the platform's ``asap7.lydrc``) ran on three clips of run 7's
+floorplan database with each grid and no signal wires: the line-buffer channel with
+``u_linebuf1`` (136 to 160 by 34 to 46 um), ``u_coefbuf`` (226 to 250 by 17 to 29
+um) and ``u_bank0`` (40 to 64 by 128 to 140 um). Markers within 0.5 um of a clip's
+edge come from the cut and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - run 7's grid
+     - this grid
+   * - M6.W.2
+     - 26
+     - 0
+   * - V6.S.1-2-3
+     - 953
+     - 0
+   * - M4.W.3
+     - 292
+     - 0
+   * - other rules
+     - M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2
+     - M8.W.2, V2.M3.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2
+
+The other rules are among those that stock blocks break too, which sign-off does not
+judge. The M4.W.3 markers sit on run 7's M4 via pads over the SRAM pins, and
+sign-off's report on run 7 has none of them. pdngen gives a flipped SRAM (``R180``
+or ``MX``) the same stacks. Not yet checked: the deck over the whole die, with
+signal wires and on a flipped SRAM, and routing with about twice run 7's number of
+core stacks (11,226 against 5,781).
+
 Clock tree
 ----------
 
@@ -59,6 +197,65 @@ Clock tree
 * The specification's tree (a strong buffer at the pin, a root at the L's inner
   corner and three trunks with their own drivers) is not built. The stock builder's
   H-tree is used instead, and its trunk nets are routed on M6 and M7.
+
+Chain order
+-----------
+
+The chains are stitched by location after global placement and stitched again after
+the tree by ``flow/scan_reorder.tcl``. It reads clock arrivals, so it belongs in
+``flow/post_cts.tcl`` after the constraints are read again and before timing repair.
+Run 7 was built without it. A hop between two clock leaves (the
+net that drives a flop's ``CLK``) sees the skew between them, and the first stitch
+knows no leaves, so most of run 7's hold buffers sat on ``QN`` to ``SI`` hops. The
+specification's chain rules still hold: chains 0 to 6 on ``clk`` and chain 7 on
+``hclk``, each on its own ``scan_in`` and ``scan_out``, lengths within a domain at
+most one flop apart, and no chain ending on a synchronizer flop.
+
+* A domain's leaves are sorted by angle around its scan ports (all on the bottom
+  edge) and cut into one sector of equal flop count per chain.
+* Each chain runs out through one half of its sector and back through the other in
+  12 um radius bands, so both of its ends stay near the ports.
+* In a band the leaves are taken from the latest clock arrival to the earliest, so a
+  hop between leaves gains hold slack. In a leaf each hop goes to the nearest flop.
+* Buffers left driving nothing (placement repair had put 573 in front of ``SI``
+  pins) are removed. Each chain is then walked from its ``scan_in``, and a break, a
+  second ``SI`` on a hop, a foreign clock or a wrong length stops the flow.
+* The ``scan_en`` buffers keep their groups from the first stitch. Those groups are
+  compact because the first stitch was by location.
+
+Measured on a copy of run 7 (its ``3_place.odb``, the tree stage rerun with
+``OFE_TREE_ONLY``, hold repair alone with the 15 ps margin at both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first stitch
+     - reordered
+   * - hold buffers inserted
+     - 8,723
+     - 3,942
+   * - hold violators before repair (endpoints)
+     - 4,348
+     - 1,505
+   * - distance from each ``SI`` to its source flop or port, summed
+     - 30,285 um
+     - 27,217 um
+   * - half perimeter of the nets that carry an ``SI`` or ``scan_out``
+     - 65,764 um
+     - 66,491 um
+   * - setup WNS before repair (slow corner)
+     - -56.9 ps
+     - -67.0 ps
+   * - chain lengths
+     - 1,545 to 1,546 and 448
+     - 1,545 to 1,546 and 448
+
+The setup loss comes from the extra ``SI`` load on a critical flop's ``QN``
+(``u_velocity.operand_a[9]``, 4.5 to 6.6 fF), which is left to the setup repair that
+follows. The shift check passes on the reordered and hold-repaired copy, with every
+chain at its expected length and inversion. The setup repair, routing and the
+sign-off have not been run with the reorder yet.
 
 Timing repair
 -------------
@@ -92,6 +289,105 @@ Routing and finishing
 Run 7 routed with no overflow at global routing and no violation after the 7th pass
 of detailed routing (581,438 um of wire), and its sign-off met setup and hold at every
 corner with extracted parasitics (``runs/2026-12-21-routed-run7.rst``).
+
+Slew margins
+------------
+
+Run 7's sign-off found 713 pins over the 70 ps data transition limit at SS, 573 of
+them by less than 5 ps. Every repair step of that run aimed at the limit itself, so
+a net that extraction moved up by a few ps was left just over it. We compared the
+transition that each repair step saw with the extracted one, on run 7's databases
+(``scripts/slew_compare.py``). For every data net found in both databases it takes
+the worst pin transition at SS with the flow's SDC:
+
+* placement: ``3_place.odb``, placement estimate, ideal clocks
+* after the tree: ``4_cts.odb``, placement estimate
+* global route: ``5_1_grt.odb``, global-route estimate
+* routed: ``6_final.odb`` with ``6_final.spef``
+
+The routed figures equal sign-off's (127.9 ps on ``m_axis_tdata[17]``, 421.5 ps on
+``scan_out[5]``). For the nets that end between 55 and 75 ps, the difference d is
+extracted minus estimated (ps) and the ratio r is extracted over estimated:
+
+==============  =====  ======  =====  =====  =====  =====  =====
+Step            Nets   d 50%   d 95%  d 99%  r 50%  r 95%  r 99%
+==============  =====  ======  =====  =====  =====  =====  =====
+Placement       4,454  +1.3    11.6   27.5   1.02   1.24   1.75
+After the tree  4,613  +1.1    10.0   23.1   1.02   1.19   1.65
+Global route    4,613  -2.1    5.2    9.1    0.97   1.09   1.16
+==============  =====  ======  =====  =====  =====  =====  =====
+
+``repair_design`` aims at 70 ps x (1 - SLEW_MARGIN / 100). For the 99th percentile to
+stay under 70 ps, the margin must cover d99 / 70 and 1 - 1 / r99. At global route
+that is 13% and 14%. At placement and after the tree the same rule gives 43% and
+39%, but those nets are changed afterwards by timing repair and by the repair at
+global route, so most of that spread is not the estimate's error. We therefore also
+counted forward. Of the nets that a step left within 10 ps under its aim, this share
+was over 70 ps once extracted:
+
+==============  =====  =====  =====  =====  =====
+Step            0%     5%     10%    15%    20%
+==============  =====  =====  =====  =====  =====
+Placement       3.30%  2.45%  0.86%  0.29%  0.17%
+After the tree  3.78%  2.65%  0.95%  0.36%  0.14%
+Global route    3.79%  1.02%  0.31%  0.04%  0.00%
+==============  =====  =====  =====  =====  =====
+
+CAP_MARGIN follows from the 99th percentile of extracted over estimated load on the
+same nets (1.89, 1.58 and 1.18). The margins for each step are:
+
+==============  ===========  ==========
+Step            SLEW_MARGIN  CAP_MARGIN
+==============  ===========  ==========
+Placement       10           48
+After the tree  10           37
+Global route    15           16
+==============  ===========  ==========
+
+ORFS passes SLEW_MARGIN and CAP_MARGIN to ``repair_design`` in its resize step and at
+global route, one value for both, so we set 15 and 16. Placement then runs with 5
+points more than it needs. No pin of run 7 comes near its capacitance limit
+(sign-off's worst is 5.3 of 23.0 fF), so the capacitance margin changes nothing
+today. After the tree the flow runs ``repair_timing`` alone, which takes no slew
+margin. A margin there needs a ``repair_design`` call in ``flow/post_cts.tcl`` ahead
+of the timing repair.
+
+At a 15% margin the aim is 59.5 ps. In run 7, 2,840 data nets lay between 59.5 and
+70 ps at placement and 3,497 at global route, where the repairs had worked on 7,401
+and 1,008 nets. The repair at global route took 16 minutes in run 7 and can take
+several times as long in run 8.
+
+Only the flow's SDC (``func`` with the test pins free) was measured. Sign-off's
+``shift`` mode lists the same pins at SS. The margins come from one run and hold
+for a netlist and floorplan close to it.
+
+Port transitions
+~~~~~~~~~~~~~~~~
+
+The port nets miss for another reason. ``buffer_ports`` gives every output a buffer
+during global placement, and the placer leaves it near the logic. In run 7
+``m_axis_tdata[17]`` is driven by a ``BUFx4`` 58 um from its pin on the left edge,
+through 11.5 fF and 1.9 kOhm of routed wire into the 10 fF port load (127.9 ps), and
+``scan_out[5]`` by a ``BUFx8`` 212 um from its pin (421.5 ps). These nets were already
+over the limit at placement (106 and 462 ps), and no repair step changed them.
+``flow/port_buffers.tcl`` runs before the repair in the resize step
+(``PRE_RESIZE_TCL``). It resizes each output's buffer to ``BUFx4`` and moves it onto
+the pin, moves each input's buffer onto its pin, and adds a buffer where a port has
+none. The clock ports are left to the tree.
+
+On a copy of run 7's ``3_place.odb`` (placement estimate, ideal clocks), after the
+script, legalization and ``repair_design``:
+
+==========================  ============  ========
+Ports                       Before        After
+==========================  ============  ========
+``scan_out``                699.6 ps      41.0 ps
+``m_axis_tdata``            106.0 ps      42.0 ps
+Inputs other than clocks    not measured  17.8 ps
+==========================  ============  ========
+
+``clk`` and ``hclk`` stay over the limit at sign-off (76.0 and 82.2 ps in run 7) and
+are open.
 
 ECO stage
 ---------

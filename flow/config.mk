@@ -42,6 +42,7 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 export LAYER_PARASITICS_FILE = $(OFE_ROOT)/flow/layer_rc.tcl
 
 # SYNTHESIS
+export SYNTH_SCRIPT = $(OFE_ROOT)/flow/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -69,6 +70,12 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OFE_ROOT)/flow/scan_stitch.tcl
 export OFE_SCAN_CHAINS = 8
+export PRE_RESIZE_TCL = $(OFE_ROOT)/flow/port_buffers.tcl
+
+# Transition margins of the repair steps, from run 7's estimated against extracted transitions (implementation
+# notes, Slew margins). ORFS takes one pair for placement and global routing, so global routing's figures stand.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 16
 
 # CLOCK TREE AND REPAIR
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -184,6 +184,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay max -format end -group_path_count 1
 if {![info exists ::env(OFE_TREE_ONLY)]} {
+  repair_design_helper
   repair_timing_helper
   detailed_placement
 }
