@@ -23,7 +23,7 @@ Synthesis
 * Flops map to ``DFFHQN`` (``DFFHQx4`` is barred), which ``flow/scan_swap.tcl`` swaps
   for ``SDFH`` scan flops after the floorplan.
 
-Synthesis of run 7 gave 95,613 cells and 11,510 um2 of standard cells.
+Synthesis of run 7 gave 95,613 cells and 11,648 um2 of standard cells.
 
 Floorplan and placement
 -----------------------

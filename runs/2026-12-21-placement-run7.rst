@@ -3,7 +3,7 @@ Placement run 7: two output slots
 
 Commit 86c06ab: run 6's flow and RTL, with the output queue ending in two slots that
 are refilled on their own state, so that ``m_axis_tready`` reaches only the slot
-state and never the slots' load enables. Synthesis gave 95,613 cells (11,510 um2 of
+state and never the slots' load enables. Synthesis gave 95,613 cells (11,648 um2 of
 standard cells), and ``make place`` took 25 min 32 s on six threads. The die is
 264.06 x 176.04 um with the notch above ``y`` = 88.02 um right of ``x`` = 132.03 um,
 as in run 6.

@@ -96,7 +96,7 @@ area from the stage's report.
      - not judged
      - not run
      - not run
-     - 11,510 (95,613 cells)
+     - 11,648 (95,613 cells)
      - ``2026-12-21-placement-run7.rst``
    * - run 7 to GDS, first whole sign-off
      - 86c06ab (flow 76e0fdc)
