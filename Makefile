@@ -170,16 +170,21 @@ test-reset-unknowns:
 	$(PYTHON) tests/test_reset_unknowns.py
 
 # SIGN-OFF
-# Rebuilds every result from synthesis to GDS, then runs the sign-off and the project's own checks on the final
-# database. Every check runs; the target fails if any of them fails.
+# Rebuilds every result from synthesis to GDS, repairs what routing left by the ECO stage, then runs the sign-off,
+# the project's own checks and the hand-off views on the ECO's final database. Every check runs; the target fails
+# if any of them fails.
+SIGNED = $(WORK)/results/asap7/ofe/eco
+SIGNOFF_OUT ?= build/signoff/ofe
 .PHONY: signoff
 signoff: final
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run signoff/ofe.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-layers || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
+	signoff run signoff/ofe.toml -j $(NUM_CORES) -D work=$(SIGNED) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-layers CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-unknowns || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(SIGNED) VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # ECO
