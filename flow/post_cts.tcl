@@ -183,6 +183,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay max -format end -group_path_count 1
+
+# CHAIN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 if {![info exists ::env(OFE_TREE_ONLY)]} {
   repair_design_helper
   repair_timing_helper
