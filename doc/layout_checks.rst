@@ -69,25 +69,43 @@ clock gate input. Every other clock net is a leaf net. The nets from the clock p
 down to the inputs of the last buffer level are therefore trunks, and so is a net
 that feeds a clock gate even where it also clocks registers.
 
-Trunk wires must lie on M6 and M7. Below M6 a trunk net may only land on its own
-pins: every connected piece of its wires, vias and patches on M1 to M5 must touch a
-pin of the net (a cell pin or a port) and hold at most 1.0 um of wire. A via belongs
-to both its layers. The router reaches a free M6 track from an M1 pin through a via
-stack and short jogs on M2 to M5. The longest landing in the ``trunk`` test case
-below is 0.72 um, and an earlier build of it with ``clk`` near the south end of the
-west edge had one of 0.95 um, so a limit of a few routing pitches would fail on pin
-access alone. The report fails on:
+Trunk wires must lie on M6 and M7. Below M6 a trunk net may only have pin access.
+
+Pin access
+~~~~~~~~~~
+
+Pin access is the stack of vias that takes a pin up to M6, together with the
+landing pads of those vias, and no wire segment beyond them. The report holds every
+connected piece of a trunk net's wires, vias and patches on M1 to M5 to these
+figures (a via belongs to both its layers):
+
+* the piece touches a pin of the net (a cell pin or a port);
+* it holds exactly one via on each cut layer from its own lowest layer up to M6 and
+  no other via, so five vias (V1 to V5) at an M1 pin and two (V4 and V5) at an M4
+  port;
+* no wire segment and no patch in it is longer than 0.144 um, which is three tracks
+  of M4 or M5.
+
+The vias of one stack sit on the track grids of their own layers (0.036 um pitch on
+M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6), so two vias of a stack may stand a
+few tracks apart and a short segment joins them. In run 7's routed database these
+segments measured 0.003 to 0.123 um (``clknet_2_3__leaf_hclk``), and 0.144 um
+covers them. A longer segment, a second via on one cut layer or a piece that joins
+two pins is routing below M6, not pin access.
+
+The report fails on:
 
 * a piece below M6 that touches no pin of its net;
-* a piece below M6 with more than 1.0 um of wire;
+* a piece below M6 that is not one via stack up to M6;
+* a wire segment or patch below M6 longer than 0.144 um;
 * any wire or via of a trunk net above M7;
 * an unrouted clock net, trunk or leaf;
 * a database without trunk nets.
 
 The report lists every trunk net with its driver, its sinks (buffers, clock gates
 and ends) and its wire length on each layer, then the leaf nets in the same form for
-information, then the count and longest of the landings allowed and a ``FAIL`` line
-for each problem. The last line reads ``clock_layers: PASS`` or
+information, then the number of pin accesses with the most wire in one of them and
+the longest segment, and a ``FAIL`` line for each problem. The last line reads ``clock_layers: PASS`` or
 ``clock_layers: FAIL``.
 
 Note that the flow's clock layer hook gives the global router the M6 to M7 range,
@@ -110,8 +128,11 @@ runs stop after routing, which is all the checks read. (The block's own flow get
 past the final step's deletion of the notch's system-reserved obstructions,
 ODB-1111, through ``flow/pre_final.tcl``; the test cases do not need it.)
 
-Each check is seen to fail on bad inputs. The tests edit copies of a database that
-passes and expect the verdict and exit code in the table.
+Each check is seen to fail on bad inputs. The tests edit copies of a routed database
+and expect the verdict and exit code in the table. The clock layer test judges each
+edit by the ``FAIL`` lines that it adds to those of the unedited ``trunk`` case: an
+allowed edit adds none, and a forbidden one adds a line that names the edited net
+and exits 1. ``--work`` names the folder for the edited copies.
 
 .. list-table::
    :header-rows: 1
@@ -122,18 +143,28 @@ passes and expect the verdict and exit code in the table.
      - expected
    * - ``make test-clock-layers``
      - ``trunk`` as built
-     - PASS
+     - PASS (a listed miss, see below)
    * -
      - ``stock`` as built
+     - FAIL
+   * -
+     - ``trunk`` with one trunk net's wiring replaced by a bare via stack at each
+       pin, and the same with a 0.1 um jog on M3 in each stack
+     - no new ``FAIL`` line
+   * -
+     - the stacks with a 0.3 um jog on M3
+     - FAIL
+   * -
+     - the stacks with a second stack on one pin
+     - FAIL
+   * -
+     - the stacks with an M2 stub of 0.3 um at a buffer input
      - FAIL
    * -
      - ``trunk`` with a via stack from M6 to an M3 wire of 3 um, away from pins
      - FAIL
    * -
-     - ``trunk`` with an M2 stub of 0.3 um at a buffer input of a trunk net
-     - PASS
-   * -
-     - ``trunk`` with an M2 stub of 1.5 um at the same pin
+     - ``trunk`` with an M2 stub of 1.5 um at a buffer input of a trunk net
      - FAIL
    * -
      - ``trunk`` with a clock gate added on a leaf net
@@ -163,10 +194,14 @@ line alone and not the exit code.
 Known weaknesses
 ----------------
 
-* Neither check has run on a routed database of the block. The 1.0 um landing
-  limit comes from the gcd builds, whose longest landing (0.95 um) is close to it.
-* A piece below M6 that joins two pins of a trunk net within 1.0 um of wire passes
-  as a landing.
+* The ``trunk`` case as routed does not meet pin access: the flow's clock layer
+  hook leaves four problems on ``clk`` and ``clknet_0_clk`` (segments of 0.20 to
+  0.42 um on M1 to M5, and one piece at ``clkbuf_0_clk/Y`` with six vias), so the
+  test's first line stays a miss until the trunks are routed to the rule.
+* Run 7's routed database fails pin access: 1,018 problems on its 204 trunk nets
+  (568 segments beyond the landing pads, 349 pieces that are not one via stack, the
+  rest M5 jogs away from pins and two unrouted nets), against 797 pin accesses that
+  pass. Under the earlier 1.0 um limit it had 205 problems.
 * Cell roles come from master names. A clock buffer outside the ``BUF``, ``INV``,
   ``CKINV`` and ``HB`` families would end the tree early and turn its input net
   into a leaf.

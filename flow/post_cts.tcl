@@ -70,7 +70,7 @@ proc ofe_leaf_nets {port} {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set ports {}
 foreach entry $::ofe_sram_clock_pins {
   lassign $entry name net_name
@@ -122,14 +122,9 @@ foreach entry $::ofe_sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf_net
   $clock_pin connect $leaf_net
-  # Beside the pin, outside the macro's halo; the legalizer moves it to the nearest free site.
-  set mbox [$inst getBBox]
-  if {$px - [$mbox xMin] < [$mbox xMax] - $px} {
-    set bx [expr {[$mbox xMin] - 4000}]
-  } else {
-    set bx [expr {[$mbox xMax] + 3000}]
-  }
-  $buffer setLocation $bx [expr {$py - 135}]
+  # Beside the leaf driver, so that the feed stays short, and strong enough for the wire to the SRAM pin: run 7's
+  # BUFx4 beside the pin, 69 um from its feed, left 50.9 ps on the SRAM clock pins at TT.
+  $buffer setLocation {*}[$leaf_driver getLocation]
   $buffer setPlacementStatus PLACED
   puts "post_cts: SRAM $name on a leaf buffer from [$feed getName], the input of [$leaf_driver getName] ([expr {$best_distance / 1000.0}] um away)"
 }
@@ -138,39 +133,76 @@ foreach entry $::ofe_sram_clock_pins {
 # The tree builder hangs each clock gate on a leaf net beside registers, and the global router keeps only nets
 # without registers on the clock layers. Each gate gets a buffer of its own from the net one level up, so that
 # its input net is part of the trunk (M6 and M7) at the same insertion delay.
-set gate_master [$db findMaster BUFx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+set designed_tree [expr {[info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed"}]
+if {!$designed_tree} {
+  set gate_master [$db findMaster BUFx4_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
     }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set parent ""
+    if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$parent eq ""} {
+      puts "post_cts: clock gate [$inst getName] stays on [$leaf getName], which no buffer drives"
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ clean
+    set buffer [odb::dbInst_create $block $gate_master "ofe_gate_feed_$clean"]
+    set feed [odb::dbNet_create $block "ofe_gate_clk_$clean"]
+    $feed setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $feed
+    $clock_pin connect $feed
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x - 2000}] $y
+    $buffer setPlacementStatus PLACED
+    puts "post_cts: clock gate [$inst getName] fed from [$parent getName] in place of [$leaf getName]"
   }
-  set parent ""
-  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set parent [[[$driver getInst] findITerm A] getNet]
+}
+
+# DANGLING CLOCK BUFFERS
+# A delay buffer that the tree builder put in front of a clock gate drives nothing once the gate has its feed
+# (run 7: delaynet_2_clk and delaynet_3_clk). Such buffers go, and then any buffer left driving only them.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      continue
+    }
+    # The tree builder's own dummy loads (clkload*) have no output net and stay.
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    puts "post_cts: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
   }
-  if {$parent eq ""} {
-    puts "post_cts: clock gate [$inst getName] stays on [$leaf getName], which no buffer drives"
-    continue
-  }
-  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ clean
-  set buffer [odb::dbInst_create $block $gate_master "ofe_gate_feed_$clean"]
-  set feed [odb::dbNet_create $block "ofe_gate_clk_$clean"]
-  $feed setSigType CLOCK
-  $clock_pin disconnect
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $feed
-  $clock_pin connect $feed
-  lassign [$inst getLocation] x y
-  $buffer setLocation [expr {$x - 2000}] $y
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: clock gate [$inst getName] fed from [$parent getName] in place of [$leaf getName]"
+}
+# The designed tree feeds each clock gate itself, and sizes and balances its branches here.
+if {$designed_tree} {
+  ofe_clock_slews 32 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  ofe_balance_clock_branches BUFx4_ASAP7_75t_L
 }
 detailed_placement
 

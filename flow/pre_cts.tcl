@@ -23,3 +23,11 @@ puts "pre_cts: [llength $::ofe_sram_clock_pins] SRAM clock pins taken off the tr
 if {[llength $::ofe_sram_clock_pins] != 8} {
   error "pre_cts: expected 8 SRAMs, found [llength $::ofe_sram_clock_pins]"
 }
+
+# TRUNKS
+# The designed tree (pin buffer, root at the inner corner, three trunks) is built only with OFE_CLOCK_TREE =
+# designed. Its first trial on run 7's placement gave 65 ps of skew against 115 ps, but 136 ps more insertion
+# delay and more hold repair, so the flow keeps the stock tree builder by default.
+if {[info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed"} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+}

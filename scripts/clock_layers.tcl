@@ -7,12 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {dbu} { return [format %.3f [ord::dbu_to_microns $dbu]] }
 
 # LIMITS
-# Trunk wires belong on M6 and M7. Below M6 a trunk net may only land on its pins: every connected piece of its
-# wires and vias on M1 to M5 must touch a pin of the net and hold at most 1.0 um of wire. The router reaches a
-# free M6 track from an M1 pin with a via stack and jogs on M2 to M5 of up to about 1 um in all, so a tighter
-# figure would fail on pin access alone.
+# Trunk wires belong on M6 and M7. Below M6 a trunk net may only have pin access: at each pin, one stack of vias
+# from the pin's layer up to M6 with its landing pads. Every connected piece of its shapes on M1 to M5 must
+# touch a pin of the net, hold exactly one via on each cut layer from its lowest layer up to M6 and no other, and
+# no wire segment or patch in it may be longer than 0.144 um (three M4 or M5 tracks), which covers the offset
+# between two vias of a stack that sit on different track grids.
 set trunk_layers {M6 M7}
-set landing_limit [expr {round(1.0 * $dbu)}]
+set segment_limit [expr {round(0.144 * $dbu)}]
 set lowest_trunk_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 
 # CELL ROLES
@@ -188,12 +189,19 @@ proc landings {net shapes} {
   set result {}
   dict for {root members} $pieces {
     set length 0
+    set longest 0
     set touched {}
+    set vias [dict create]
     set xmin inf; set ymin inf; set xmax -inf; set ymax -inf
     foreach shape $members {
       lassign $shape kind layers box wire_length
       incr length $wire_length
       lassign $box x0 y0 x1 y1
+      switch $kind {
+        wire { set longest [expr {max($longest, $wire_length)}] }
+        patch { set longest [expr {max($longest, $x1 - $x0, $y1 - $y0)}] }
+        via { dict incr vias [level [lindex $layers 0]] }
+      }
       set xmin [expr {min($xmin, $x0)}]; set ymin [expr {min($ymin, $y0)}]
       set xmax [expr {max($xmax, $x1)}]; set ymax [expr {max($ymax, $y1)}]
       foreach pin $pins {
@@ -203,7 +211,17 @@ proc landings {net shapes} {
     }
     set layers [lsort -unique [concat {*}[lmap shape $members { lindex $shape 1 }]]]
     set layers [lmap layer $layers { expr {[level $layer] < $lowest_trunk_level ? $layer : [continue]} }]
-    lappend result [list $length [lsort -unique $touched] [list $xmin $ymin $xmax $ymax] $layers]
+    set lowest [tcl::mathfunc::min {*}[lmap layer $layers { level $layer }]]
+    # One via on each cut layer from the lowest layer up to the trunk layers, and none elsewhere.
+    set stack 1
+    dict for {bottom count} $vias {
+      if {$bottom < $lowest || $count != 1} { set stack 0 }
+    }
+    for {set bottom $lowest} {$bottom < $lowest_trunk_level} {incr bottom} {
+      if {![dict exists $vias $bottom]} { set stack 0 }
+    }
+    lappend result [list $length [lsort -unique $touched] [list $xmin $ymin $xmax $ymax] $layers $stack $longest \
+                      [lsort -integer [dict keys $vias]] [tcl::mathop::+ 0 {*}[dict values $vias]]]
   }
   return $result
 }
@@ -224,6 +242,7 @@ set measured [dict create]
 set notes [dict create]
 set landing_count 0
 set longest_landing 0
+set longest_segment 0
 foreach net [concat $trunks $leaves] {
   set name [$net getName]
   set shapes [expr {[$net getWire] eq "NULL" ? {} : [wire_shapes [$net getWire]]}]
@@ -244,16 +263,21 @@ foreach net [concat $trunks $leaves] {
     }
   }
   foreach landing [landings $net $shapes] {
-    lassign $landing length touched box layers
+    lassign $landing length touched box layers stack longest levels via_count
     set where "near [microns [lindex $box 0]],[microns [lindex $box 1]]"
+    set pins [join [lrange $touched 0 3] {, }][expr {[llength $touched] > 4 ? " and [expr {[llength $touched] - 4}] more" : ""}]
     if {![llength $touched]} {
       lappend problems "[microns $length] um on [join $layers {, }] away from every pin, $where"
-    } elseif {$length > $landing_limit} {
-      set pins [join [lrange $touched 0 3] {, }][expr {[llength $touched] > 4 ? " and [expr {[llength $touched] - 4}] more" : ""}]
-      lappend problems "[microns $length] um on [join $layers {, }] from $pins, more than a landing may hold, $where"
+    } elseif {!$stack} {
+      lappend problems "[microns $length] um and $via_count vias on [join $layers {, }] from $pins, not one via stack\
+        up to [lindex $trunk_layers 0], $where"
+    } elseif {$longest > $segment_limit} {
+      lappend problems "a segment of [microns $longest] um on [join $layers {, }] from $pins, beyond the landing pads,\
+        $where"
     } else {
       incr landing_count
       set longest_landing [expr {max($longest_landing, $length)}]
+      set longest_segment [expr {max($longest_segment, $longest)}]
     }
   }
   set problems [lsort -unique $problems]
@@ -313,13 +337,15 @@ puts "Clock layer report for $::env(CHECK_ODB)"
 puts "Clock network: roots [join [lmap net [dict keys $roots] { $net getName }] {, }];\
   trunk nets [llength $trunks], leaf nets [llength $leaves]."
 puts "Rule: trunk nets (every net above the last buffer level, and every net that feeds a clock gate) are routed on\
-  [join $trunk_layers { and }]. Below [lindex $trunk_layers 0] a trunk net may only land on its own pins: each\
-  connected piece of its wires and vias there must touch a pin of the net and hold at most\
-  [microns $landing_limit] um of wire. Wires above [lindex $trunk_layers end] are not allowed either."
+  [join $trunk_layers { and }]. Below [lindex $trunk_layers 0] a trunk net may only have pin access: each\
+  connected piece of its shapes there must touch a pin of the net, hold exactly one via on each cut layer from\
+  its lowest layer up to [lindex $trunk_layers 0], and no wire segment or patch longer than\
+  [microns $segment_limit] um. Wires above [lindex $trunk_layers end] are not allowed either."
 puts ""
 table "TRUNK NETS" $trunks
 table "LEAF NETS (listed only, not checked)" $leaves
-puts "Pin landings within the limit: $landing_count, the longest [microns $longest_landing] um."
+puts "Pin accesses: $landing_count, the most wire in one [microns $longest_landing] um, the longest segment\
+  [microns $longest_segment] um."
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
   puts "clock_layers: FAIL ([llength $failures] problems on [llength $trunks] trunk nets;\
@@ -327,5 +353,5 @@ if {[llength $failures]} {
   exit 1
 }
 puts "clock_layers: PASS ([llength $trunks] trunk nets on [join $trunk_layers { and }] apart from\
-  $landing_count pin landings)"
+  $landing_count pin accesses)"
 exit 0

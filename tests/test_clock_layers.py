@@ -40,6 +40,29 @@ proc pin_center {iterm layer_name} {
   }
   error "no $layer_name shape on [[$iterm getInst] getName]"
 }
+proc stack_at {encoder iterm jog_layer jog} {
+  # One via stack from the pin's M1 shape up to M6, with a jog of the given length on one layer.
+  lassign [pin_center $iterm M1] x y
+  set tech [[ord::get_db] getTech]
+  $encoder newPath [$tech findLayer M1] ROUTED
+  $encoder addPoint $x $y
+  foreach layer {M1 M2 M3 M4 M5} {
+    $encoder addTechVia [via_up $layer]
+    if {[[via_up $layer] getTopLayer] eq [$tech findLayer $jog_layer]} {
+      set y [expr {$y + $jog}]
+      $encoder addPoint $x $y
+    }
+  }
+}
+proc stacks {net jog_layer jog} {
+  # Replaces the net's wiring by a bare via stack at each of its pins.
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach iterm [$net getITerms] { stack_at $encoder $iterm $jog_layer $jog }
+  $encoder end
+  return $encoder
+}
 proc stub {net iterm length} {
   # A via from the pin's M1 shape to M2 and an M2 wire of the given length (database units).
   lassign [pin_center $iterm M1] x y
@@ -56,6 +79,17 @@ proc stub {net iterm length} {
 # Each case edits a copy of the database that passes. The check must still pass where the edit is allowed and
 # fail, exiting 1, where it is not; the failing cases must name the net in a FAIL line.
 CASES = {
+    "via stacks at every pin of a trunk net": ("PASS", "stacks $trunk M3 0"),
+    "via stacks with a 0.1 um jog on M3": ("PASS", "stacks $trunk M3 100"),
+    "via stacks with a 0.3 um jog on M3": ("FAIL", "stacks $trunk M3 300"),
+    "two via stacks on one pin": ("FAIL", """
+        stacks $trunk M3 0
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$trunk getWire]
+        stack_at $encoder $sink M3 0
+        $encoder end
+    """),
+    "via stacks and an M2 stub of 0.3 um at a buffer input": ("FAIL", "stacks $trunk M3 0\nstub $trunk $sink 300"),
     "M3 wire away from any pin": ("FAIL", """
         set box [lindex [[lindex [$trunk getITerms] 0] getGeometries] 0 1]
         set x [expr {[$box xMin] + 2000}]
@@ -70,7 +104,6 @@ CASES = {
         $encoder addPoint $x [expr {$y + 3000}]
         $encoder end
     """),
-    "landing of 0.3 um at a buffer input": ("PASS", "stub $trunk $sink 300"),
     "landing of 1.5 um at a buffer input": ("FAIL", "stub $trunk $sink 1500"),
     "clock gate on a leaf net": ("FAIL", """
         set leaf ""
@@ -118,6 +151,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("passing", nargs="?", help="routed database whose clock trunks are on M6 and M7")
     parser.add_argument("failing", nargs="?", help="routed database with trunks on lower layers")
+    parser.add_argument("--work", type=Path, default=CASES_DIR / "test", help="folder for the edited copies")
     args = parser.parse_args()
     if args.passing is None:
         passing, failing = CASES_DIR / "trunk" / ROUTED, CASES_DIR / "stock" / ROUTED
@@ -132,30 +166,37 @@ def main():
 
     passed = failed = 0
 
-    def judge(name, expected, code, verdict, failures, net=None):
+    def judge(name, ok, expected, code, verdict, failures):
         nonlocal passed, failed
-        named = net is None or any(line.startswith(f"FAIL {net}") for line in failures)
-        ok = verdict == expected and code == (0 if expected == "PASS" else 1) and (expected == "PASS" or named)
         print(f"{'ok' if ok else 'MISS'}: {name}: expected {expected}, got {verdict}, exit {code}")
         for line in failures[:3]:
             print(f"    {line}")
         passed += ok
         failed += not ok
 
-    code, verdict, failures, output = run_check(passing)
-    judge(f"routed with M6-M7 trunks ({passing})", "PASS", code, verdict, failures)
-    if verdict != "PASS":
+    base_code, base_verdict, base_failures, output = run_check(passing)
+    judge(f"routed with M6-M7 trunks ({passing})", base_verdict == "PASS" and base_code == 0, "PASS", base_code,
+          base_verdict, base_failures)
+    if base_verdict != "PASS":
         print(output[-3000:])
     if failing is not None:
-        judge(f"routed with the platform's clock layers ({failing})", "FAIL", *run_check(failing)[:3])
+        code, verdict, failures, _ = run_check(failing)
+        judge(f"routed with the platform's clock layers ({failing})", verdict == "FAIL" and code == 1, "FAIL", code,
+              verdict, failures)
 
-    folder = CASES_DIR / "test"
-    folder.mkdir(parents=True, exist_ok=True)
+    # Each edit is judged by the FAIL lines that it adds, so that a base with failures of its own still tests the
+    # rule: an allowed edit adds none, a forbidden one adds a line that names the edited net and exits 1.
+    args.work.mkdir(parents=True, exist_ok=True)
     for index, (case, (expected, tcl)) in enumerate(CASES.items()):
-        copy = folder / f"clock_case{index}.odb"
+        copy = args.work / f"clock_case{index}.odb"
         net = edit(passing, copy, tcl)
         code, verdict, failures, _ = run_check(copy)
-        judge(f"{case} ({net})", expected, code, verdict, failures, net if expected == "FAIL" else None)
+        added = [line for line in failures if line not in base_failures]
+        if expected == "PASS":
+            ok = not added and code == base_code and verdict is not None
+        else:
+            ok = verdict == "FAIL" and code == 1 and any(line.startswith(f"FAIL {net}") for line in added)
+        judge(f"{case} ({net})", ok, expected, code, verdict, added)
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
