@@ -32,7 +32,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .PHONY: grade synth floorplan place cts route final flow-ci check-floorplan test-check-floorplan clean \
-        model-test cases check-cases unit-test bench-m25 random-start function early ci
+        model-test cases check-cases unit-test bench-m25 random-start script-tests function early ci
 
 # LIBERTY
 GRADED = $(GRADE_DIR)/SS/fakeram_256x64.lib
@@ -100,6 +100,11 @@ bench-m25:
 random-start:
 	tests/run_bench_random_start.sh
 
+# Tests of the project's own scripts that need no build products.
+script-tests:
+	$(PYTHON) tests/test_unit_area.py
+	$(PYTHON) tests/test_register_pairs.py
+
 function: grade
 	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -113,7 +118,7 @@ ci-flow: flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory test-check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp_legal.odb
 
-ci-function: model-test check-cases unit-test bench-m25 random-start reset-unknowns function
+ci-function: model-test check-cases unit-test bench-m25 random-start script-tests reset-unknowns function
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
