@@ -193,7 +193,18 @@ foreach chain $scan_chains {
     lappend scan_old_nets [scan_move [$flop findITerm SI] $previous]
     set previous [[$flop findITerm QN] getNet]
   }
-  lappend scan_old_nets [scan_move [$scan_block findBTerm "scan_out\[$index\]"] $previous]
+  # The port keeps its buffer (flow/port_buffers.tcl): the chain's last flop takes over the buffer's input.
+  set port_net [[$scan_block findBTerm "scan_out\[$index\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    utl::error FLW 946 "scan_out\[$index\] has no port buffer"
+  }
+  lappend scan_old_nets [scan_move [$port_buffer findITerm A] $previous]
   incr index
 }
 
@@ -256,7 +267,14 @@ foreach chain $scan_chains {
   }
   lassign [scan_port_center "scan_out\[$index\]"] cx cy
   set wire [expr {$wire + abs($cx - $x) + abs($cy - $y)}]
-  set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+  # The last flop reaches scan_out through the port's buffer.
+  set ends {}
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$cell getMaster] getName]]} {
+      foreach bterm [[[$cell findITerm Y] getNet] getBTerms] { lappend ends [$bterm getName] }
+    }
+  }
   if {"scan_out\[$index\]" ni $ends} {
     utl::error FLW 943 "scan chain $index: ends on [$net getName], not on scan_out\[$index\]"
   }
