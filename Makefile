@@ -50,8 +50,11 @@ floorplan: synth
 place: floorplan
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) place
 
+# The tree, its repair in a session of its own (flow/cts_repair.tcl), and the stage's copy.
 cts: place
-	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) cts
+	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) do-4_1_cts
+	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
+	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) do-4_cts
 
 route: cts
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) route

@@ -201,6 +201,15 @@ while {$removed > 0} {
 }
 # The designed tree feeds each clock gate itself, and sizes and balances its branches here.
 if {$designed_tree} {
+  # SRAM LEAF BUFFERS HALFWAY
+  # Beside its feed, an SRAM's leaf buffer drove up to 71 um of wire into the 25 fF clock pin on run 7's
+  # placement (133 ps at SS on u_bank0). On the designed tree it stands halfway between its feed and the pin.
+  foreach inst [$block getInsts] {
+    if {![string match ofe_sram_leaf_* [$inst getName]]} continue
+    set box [[lindex [ofe_sinks [[$inst findITerm Y] getNet]] 0] getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}] [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+  }
   ofe_clock_slews 32 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   ofe_balance_clock_branches BUFx4_ASAP7_75t_L
 }
@@ -219,9 +228,5 @@ report_checks -path_delay max -format end -group_path_count 1
 # CHAIN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-if {![info exists ::env(OFE_TREE_ONLY)]} {
-  repair_design_helper
-  repair_timing_helper
-  detailed_placement
-}
+# Timing repair follows in a session of its own (flow/cts_repair.tcl).
 check_placement -verbose

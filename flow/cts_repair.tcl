@@ -1,0 +1,23 @@
+# REPAIR AFTER THE TREE
+# Runs in a session of its own after the tree stage. In the tree stage's own session, repair_design crashed
+# (signal 11 on a stale pin, run 8) once post_cts.tcl and the chain order had removed cells; a new session reads
+# a consistent netlist.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables cts
+load_design 4_1_cts.odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+source $::env(OFE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
