@@ -69,6 +69,15 @@ puts "eco: $changed new, resized or moved cells; wires of $cleared nets cleared"
 
 # GUIDES
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), which can be repeated on this database.
+# Where the repair changed nothing, the fillers go back and the routed database stands as it is.
 global_route -end_incremental
-write_db $::env(ECO_OUT)/eco_placed.odb
 write_sdc $::env(ECO_OUT)/6_1_fill.sdc
+file delete $::env(ECO_OUT)/eco_unchanged
+if {$changed == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(ECO_OUT)/6_1_fill.odb
+  close [open $::env(ECO_OUT)/eco_unchanged w]
+} else {
+  write_db $::env(ECO_OUT)/eco_placed.odb
+}

@@ -5,6 +5,10 @@ set -o pipefail
 log_dir=$1
 clear_nets=$ECO_OUT/eco_clear_nets.txt
 rm -f "$clear_nets"
+if [ -e "$ECO_OUT/eco_unchanged" ]; then
+  echo "eco_route: the repair changed nothing, so nothing is routed again"
+  exit 0
+fi
 for attempt in 1 2 3 4; do
   log=$log_dir/eco_route_$attempt.log
   if ECO_CLEAR_NETS=$clear_nets $OPENROAD -no_init -no_splash -exit flow/eco_route.tcl > "$log" 2>&1; then
