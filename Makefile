@@ -218,6 +218,7 @@ eco:
 	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(ECO_WORK)) GRADE_DIR=$(abspath $(GRADE_DIR)) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco OFE_HEIGHT=$(OFE_HEIGHT) do-6_report do-gds
+	cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc
 
 # HAND-OFF VIEWS
 include flow/views.mk
