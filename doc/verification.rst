@@ -323,8 +323,21 @@ the velocity unit's beat valid. Both outputs passed on the RTL. On the copies
 199, and the check exited with 1. The second copy also
 fails RTL assertions. The test took 1 min 48 s.
 
-Limits of the two checks
-~~~~~~~~~~~~~~~~~~~~~~~~
+Random start
+~~~~~~~~~~~~
+
+``make random-start`` (``tests/run_bench_random_start.sh``, in CI) builds the
+testbench at 25 multipliers with Verilator's random initial values and runs its
+first run with eight seeds. On commit 2536bed seven of the eight seeds failed at the
+first or second clock edge: ``flow_users``, ``line_users`` and ``bank_users`` in the
+top level, the warp's line-write check and the sequencer's checks. Their
+``disable iff`` terms were the synchronized reset, which is itself random for the
+first edges after power-up. Since commit 29d60de each module with assertions counts
+four edges of held reset before its checks arm. The counter feeds nothing but
+assertions, so synthesis removes it. All eight seeds pass.
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
 
 * The scan simulation runs without delays and in two states. Shift timing and hold
   belong to static timing, and an undriven or unknown net is found only by the
@@ -347,9 +360,6 @@ Known weaknesses
   are not forced.
 * The race in which a write passes the ``SETS_IN_USE`` check as a tile is accepted
   has two allowed outcomes and is not tested.
-* The RTL assertion on the flow buffer's users fires before reset acts when
-  Verilator starts from random values with ``+verilator+rand+reset+2``; the
-  sign-off's runs do not use that setting.
 * No gate-level simulation of functional mode has run yet.
 * Carry terms of the CORDIC's adders that no response reaches count against the
   mutant bar like the iteration-10 survivor, because the sign-off's proof does not
