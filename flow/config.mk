@@ -70,10 +70,11 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OFE_ROOT)/flow/scan_stitch.tcl
 export OFE_SCAN_CHAINS = 8
-export PRE_RESIZE_TCL = $(OFE_ROOT)/flow/port_buffers.tcl
+export PRE_RESIZE_TCL = $(OFE_ROOT)/flow/pre_resize.tcl
 
-# Transition margins of the repair steps, from run 7's estimated against extracted transitions (implementation
-# notes, Slew margins). ORFS takes one pair for placement and global routing, so global routing's figures stand.
+# Transition margins of the repair after global routing, from run 7's estimated against extracted transitions
+# (implementation notes, Slew margins). Placement and the tree's repair run without them (pre_resize.tcl,
+# cts_repair.tcl).
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 16
 

@@ -12,6 +12,9 @@ source $::env(OFE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The margins are global routing's (pre_resize.tcl gives the reason).
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0
 repair_design_helper
 repair_timing_helper
 detailed_placement
