@@ -73,9 +73,10 @@ export OFE_SCAN_CHAINS = 8
 export PRE_RESIZE_TCL = $(OFE_ROOT)/flow/pre_resize.tcl
 
 # Transition margins of the repair after global routing, from run 7's estimated against extracted transitions
-# (implementation notes, Slew margins). Placement and the tree's repair run without them (pre_resize.tcl,
-# cts_repair.tcl).
-export SLEW_MARGIN = 15
+# (implementation notes, Slew margins): at 10%, 0.3% of the nets near the limit end over it, which the ECO stage
+# repairs, where 15% would buffer about 3,500 nets. Placement and the tree's repair run without a margin
+# (pre_resize.tcl, cts_repair.tcl).
+export SLEW_MARGIN = 10
 export CAP_MARGIN = 16
 
 # CLOCK TREE AND REPAIR
