@@ -334,28 +334,32 @@ Global route    3.79%  1.02%  0.31%  0.04%  0.00%
 ==============  =====  =====  =====  =====  =====
 
 CAP_MARGIN follows from the 99th percentile of extracted over estimated load on the
-same nets (1.89, 1.58 and 1.18). The margins for each step are:
+same nets (1.89, 1.58 and 1.18). No pin of run 7 comes near its capacitance limit
+(sign-off's worst is 5.3 of 23.0 fF), so the capacitance margin changes nothing
+today.
+
+A margin is not free. Run 8's first placement ran its repair at 15%, and
+``repair_design`` then buffered long wires in chains of ``BUFx2``. A path in the
+velocity unit's multiplier passed 18 such repeaters, and setup WNS at placement fell
+from run 7's -34.9 ps to -302.4 ps (TNS -3.77 ns). The margins are therefore set by
+step:
 
 ==============  ===========  ==========
 Step            SLEW_MARGIN  CAP_MARGIN
 ==============  ===========  ==========
-Placement       10           48
-After the tree  10           37
-Global route    15           16
+Placement       0            0
+After the tree  0            0
+Global route    10           16
 ==============  ===========  ==========
 
-ORFS passes SLEW_MARGIN and CAP_MARGIN to ``repair_design`` in its resize step and at
-global route, one value for both, so we set 15 and 16. Placement then runs with 5
-points more than it needs. No pin of run 7 comes near its capacitance limit
-(sign-off's worst is 5.3 of 23.0 fF), so the capacitance margin changes nothing
-today. After the tree the flow runs ``repair_timing`` alone, which takes no slew
-margin. A margin there needs a ``repair_design`` call in ``flow/post_cts.tcl`` ahead
-of the timing repair.
-
-At a 15% margin the aim is 59.5 ps. In run 7, 2,840 data nets lay between 59.5 and
-70 ps at placement and 3,497 at global route, where the repairs had worked on 7,401
-and 1,008 nets. The repair at global route took 16 minutes in run 7 and can take
-several times as long in run 8.
+ORFS passes one SLEW_MARGIN and CAP_MARGIN to ``repair_design`` in its resize step
+and at global route. The flow sets global routing's pair in ``flow/config.mk`` and
+clears it in the resize step's hook (``flow/pre_resize.tcl``) and in the repair
+after the tree (``flow/cts_repair.tcl``). At 10% rather than the 15% that the 99th
+percentile asks, 0.3% of the nets near the limit end over it. The ECO stage repairs
+those on the routed database, where 15% would have buffered about 3,500 nets at
+global route (2,840 data nets lay between 59.5 and 70 ps at placement in run 7 and
+3,497 at global route).
 
 Only the flow's SDC (``func`` with the test pins free) was measured. Sign-off's
 ``shift`` mode lists the same pins at SS. The margins come from one run and hold
