@@ -199,9 +199,24 @@ while {$removed > 0} {
     incr removed
   }
 }
-# The designed tree feeds each clock gate itself, and sizes and balances its branches here.
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which exists only now. SDC_FILE is unset at
+# this stage, hence OFE_SDC.
+set ::clock_tree_built 1
+source $::env(OFE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -format end -group_path_count 1
+
+# DESIGNED TREE: SIZES AND BALANCE
+# The designed tree feeds each clock gate itself, and sizes and balances its branches here. This comes after the
+# flow's SDC, because the placement SDC read by the stage gives far lower clock transitions on the same database
+# (29 against 108 ps on one of the filter array's nets).
 if {$designed_tree} {
-  # SRAM LEAF BUFFERS HALFWAY
+  # SRAM leaf buffers halfway
   # Beside its feed, an SRAM's leaf buffer drove up to 71 um of wire into the 25 fF clock pin on run 7's
   # placement (133 ps at SS on u_bank0). On the designed tree it stands halfway between its feed and the pin.
   foreach inst [$block getInsts] {
@@ -212,18 +227,10 @@ if {$designed_tree} {
   }
   ofe_clock_slews 32 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   ofe_balance_clock_branches BUFx4_ASAP7_75t_L
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_skew
 }
-detailed_placement
-
-# CONSTRAINTS AFTER THE TREE
-# Port budgets count from the mean clock arrival at the registers, which exists only now. SDC_FILE is unset at
-# this stage, hence OFE_SDC. Timing repair runs here rather than in the stock step, which is skipped.
-set ::clock_tree_built 1
-source $::env(OFE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew
-report_checks -path_delay max -format end -group_path_count 1
 
 # CHAIN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]

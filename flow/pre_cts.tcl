@@ -26,8 +26,8 @@ if {[llength $::ofe_sram_clock_pins] != 8} {
 
 # TRUNKS
 # The designed tree (pin buffer, root at the inner corner, three trunks) is built only with OFE_CLOCK_TREE =
-# designed. Its first trial on run 7's placement gave 65 ps of skew against 115 ps, but 136 ps more insertion
-# delay and more hold repair, so the flow keeps the stock tree builder by default.
+# designed. On run 8's placement it halved the skew (63 against 118 ps), but its gated branches were the latest
+# and the repair after the tree did not meet setup on it (-98 ps), so the flow keeps the stock tree builder.
 if {[info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed"} {
   source [file join [file dirname [info script]] clock_tree.tcl]
 }

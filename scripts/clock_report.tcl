@@ -96,17 +96,26 @@ foreach clock [all_clocks] {
   # INSERTION DELAY AND SKEW
   puts ""
   puts "CLOCK $clock_name (port $port)"
-  puts [format "  %-46s %6s %8s %8s %8s %8s %8s" branch sinks gate min mean max skew]
+  # The gate's column "to sinks" is the mean arrival at its registers less the arrival at the gate: the enable,
+  # launched by registers of the same clock, has one period less this to reach the gate.
+  puts [format "  %-46s %6s %8s %8s %8s %8s %8s %8s" branch sinks gate "to sinks" min mean max skew]
   set all {}
   foreach group [lsort [dict keys $groups]] {
     set values [dict get $groups $group]
     set all [concat $all $values]
     lassign [stats $values] low mean high spread
-    set gate [expr {[dict exists $gate_latency $group] ? [ps [dict get $gate_latency $group]] : "-"}]
-    puts [format "  %-46s %6d %8s %8s %8s %8s %8s" $group [llength $values] $gate [ps $low] [ps $mean] [ps $high] [ps $spread]]
+    set gate "-"
+    set offset "-"
+    if {[dict exists $gate_latency $group]} {
+      set gate [ps [dict get $gate_latency $group]]
+      set offset [ps [expr {$mean - [dict get $gate_latency $group]}]]
+    }
+    puts [format "  %-46s %6d %8s %8s %8s %8s %8s %8s" $group [llength $values] $gate $offset [ps $low] [ps $mean] \
+            [ps $high] [ps $spread]]
   }
   lassign [stats $all] low mean high spread
-  puts [format "  %-46s %6d %8s %8s %8s %8s %8s" "all sinks" [llength $all] - [ps $low] [ps $mean] [ps $high] [ps $spread]]
+  puts [format "  %-46s %6d %8s %8s %8s %8s %8s %8s" "all sinks" [llength $all] - - [ps $low] [ps $mean] [ps $high] \
+          [ps $spread]]
   puts "  $clock_name: insertion delay [ps $low] to [ps $high] ps (mean [ps $mean]), skew [ps $spread] ps at $corner"
 
   # TRANSITIONS
