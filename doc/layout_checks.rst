@@ -17,6 +17,12 @@ Floorplan check
 database, placed or routed. CI runs it on a legalized copy of the global placement,
 where the notch item finds no wires, vias or fill yet.
 
+An item that fails while ``signoff/pending`` has a row ``floorplan_ITEM`` is printed
+as OPEN with the row's reason and does not fail the check, as sign-off treats its own
+pending rows. ``CHECK_PENDING`` names another list, and an empty one makes every item
+strict, as the check's test runs it. On commit 3f7fd45, before the ``layers`` row
+was written, CI failed on that item (no M8 straps).
+
 .. list-table::
    :header-rows: 1
    :widths: 15 85

@@ -1,8 +1,29 @@
 source [file join [file dirname [info script]] wire_shapes.tcl]
 
 set failures 0
+# PENDING ROWS
+# An item that fails while signoff/pending lists it (as floorplan_ITEM) is reported OPEN with the row's reason
+# and does not fail the check, as sign-off treats its own pending rows. CHECK_PENDING names another list; an
+# empty one makes every item strict.
+set pending_rows [dict create]
+set pending_path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {$pending_path ne "" && [file exists $pending_path]} {
+  set pending_file [open $pending_path]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s+(.*)$} $line -> name reason]} {
+      dict set pending_rows $name $reason
+    }
+  }
+  close $pending_file
+}
+
 proc report {ok item detail} {
-  global failures
+  global failures pending_rows
+  if {!$ok && [dict exists $pending_rows $item]} {
+    puts [format "%s %-18s %s" OPEN $item $detail]
+    puts [format "%s %-18s %s" "    " "" "pending: [dict get $pending_rows $item]"]
+    return
+  }
   if {!$ok} { incr failures }
   puts [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
 }

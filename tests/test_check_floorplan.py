@@ -85,7 +85,7 @@ CASES = {
 
 def run_check(odb):
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(CHECK)],
-                            env=dict(os.environ, CHECK_ODB=str(odb), CHECK_CONFIG=str(CONFIG)),
+                            env=dict(os.environ, CHECK_ODB=str(odb), CHECK_CONFIG=str(CONFIG), CHECK_PENDING=""),
                             capture_output=True, text=True, timeout=600)
     items = {}
     for line in result.stdout.splitlines():
