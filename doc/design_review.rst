@@ -229,3 +229,56 @@ with the same method. Its findings:
      - low
      - Stated once, as 3 to 5 edges.
      - Bench run ``core_reset``.
+
+The closure runs changed the implementation, not the specification, on these
+findings from run 7's reports. None of them went through an independent reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The SRAM grid's via stacks from M5 to M8 broke V6.S.1-2-3 (717) and M6.W.2
+       (22), and VDD dropped 2.48% at the inner corner with M9 straps at 16 um.
+     - high
+     - M9 straps at 8 um, and each SRAM's M4 pins stacked straight to M9 at a
+       0.114 um cut pitch; no M5 or M8 straps (implementation notes, Power grid).
+     - Run 8's sign-off (``ir``, ``drc``); the floorplan check lists the missing
+       M8 straps.
+   * - I2
+     - Two SRAM leaf buffers (``BUFx4``) beside their pins, 69 um from their feed,
+       gave 50.9 ps on clock pins at TT.
+     - medium
+     - Each SRAM leaf buffer is a ``BUFx16f`` beside its feed.
+     - Run 8's sign-off (``clocks``).
+   * - I3
+     - Hold repair after the tree needed 8,712 buffers, most on scan QN-to-SI hops
+       that the first stitch had made across clock leaves.
+     - medium
+     - The chains are stitched again after the tree, by clock leaf and then by
+       placement, with the same ports, lengths and synchronizer rule.
+     - Run 8's tree stage (3,287 hold buffers); ``make scan-shift`` on run 8.
+   * - I4
+     - Port buffers left by global placement up to 212 um from their pins gave
+       421.5 ps on ``scan_out[5]`` and 127.9 ps on ``m_axis_tdata``.
+     - medium
+     - Every port buffer is moved onto its pin before placement repair.
+     - Run 8's sign-off (``electrical``).
+   * - I5
+     - Repair steps aimed at the transition limit itself, and 573 pins ended less
+       than 5 ps over it after extraction.
+     - low
+     - Global routing's repair aims 10% under the limit, and the ECO stage repairs
+       what remains on the routed database.
+     - Run 8's sign-off (``electrical``).
+   * - I6
+     - Register arrays lost their RTL names in synthesis, so the RTL comparison left
+       933 registers unpaired.
+     - medium
+     - Synthesis keeps one word per register and names flops after their bits.
+     - Run 8's sign-off (``rtl``).
