@@ -108,3 +108,43 @@ area from the stage's report.
      - 0 router; 739 deck markers in 2 judged rules
      - 15,132
      - ``2026-12-21-routed-run7.rst``
+   * - run 8, placement with a 15% transition margin
+     - 91c65b6
+     - tree (stopped)
+     - -302.4 (placement)
+     - -3.77
+     -
+     -
+     -
+     -
+     - ``2026-12-22-run8.rst``
+   * - run 8, placement without the margin
+     - c42f67f
+     - tree and repair
+     - -153.0 (placement), +4.97 after the tree
+     - -1.77 (placement)
+     - +15.0 (repair margin)
+     -
+     -
+     -
+     - ``2026-12-22-run8.rst``
+   * - run 8 to GDS, sign-off without the ECO
+     - c42f67f
+     - GDS; sign-off in both modes
+     - +15.95 (extracted, func SS)
+     - 0
+     - +7.7
+     - 0
+     - 0 router; deck passes
+     - 14,947
+     - ``2026-12-22-run8.rst``
+   * - designed clock tree, attempts 1 and 2
+     - 8527314, 620c483
+     - tree
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-clock-tree-trials.rst``

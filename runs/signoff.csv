@@ -2,16 +2,16 @@ name,figure,value
 ofe,bench_mpixel_per_s,54.78
 ofe,bench_steady_end_ns,77031.5
 ofe,bench_steady_start_ns,20951.5
-ofe,cell_area_um2,15131.5
+ofe,cell_area_um2,14946.6
 ofe,core_area_um2,44602.6
 ofe,die_area_um2,46485.1
 ofe,excepted_endpoints,2194
 ofe,exceptions,18
-ofe,hold_slack_ns,0.009808
+ofe,hold_slack_ns,0.007721
 ofe,max_delays_ns,1
 ofe,period_ns,1
-ofe,power_mw,89.1184
-ofe,setup_slack_ns,0.015469
-ofe,synth_cells,95605
+ofe,power_mw,89.2778
+ofe,setup_slack_ns,0.01595
+ofe,synth_cells,95348
 ofe,timed_endpoints,46836
-ofe,wire_length_um,581439
+ofe,wire_length_um,573381
