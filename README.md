@@ -10,92 +10,94 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-21-routed-run7.png)
+![routed layout](runs/2026-12-22-routed-run8.png)
 
-The picture is run 7 after routing (run record `runs/2026-12-21-routed-run7.rst`,
-commit 86c06ab), coloured by unit, macros dark grey.
+The picture is run 8 after routing (run record `runs/2026-12-22-run8.rst`, flow
+commit c42f67f), coloured by unit, with combinational cells attributed to the unit
+whose registers they feed.
 
-**Status: not signed off.** The frozen RTL (commit 86c06ab) has been placed, routed
-and taken to GDS (run 7), and the whole sign-off has run on it in both modes:
-setup and hold are met at every corner with extracted parasitics, and the run is
-OPEN on data and clock transitions, static IR drop and two DRC rules in the SRAM
-grid, each listed in `signoff/pending`.
+**Status: not signed off, and release 1.0 is not made.** Run 8 (flow c42f67f, RTL
+29d60de) went from synthesis to GDS, and the whole sign-off ran on its routed
+database in both modes. 23 checks pass, among them setup and hold at every corner,
+LVS, equivalence and the gate-level bench, and `ir`, `drc` and `clocks` pass every
+item except the pending rows that run 7 had needed, which are now removed. Two stay
+open on their `signoff/pending` rows: data transitions (37 pins; the ECO stage
+repaired them on run 8's routed database, but that variant's routing had not ended
+when these figures were taken) and the RTL comparison. The figures below come from
+the run 8 records of commit dc7f5dd.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in each row.
-
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | bench `test=workload`, 86c06ab |
-| placed timing for the trial netlist | within 5% of the period | WNS -34.9 ps, TNS -0.13 ns, ideal clocks, func | placement run 7, 86c06ab |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +15.5 ps (func), +764.6 ps (shift), extracted | sign-off of run 7, 86c06ab |
-| hold at SS and FF | >= 0 | +26.6 ps at SS, +9.8 ps at FF | sign-off of run 7, 86c06ab |
-| AHB-Lite clock | 2.5 ns | met (within the setup figure above) | sign-off of run 7, 86c06ab |
-| max transition | 70 ps data, 40 ps clock | 713 data pins over at SS (worst `scan_out[5]` 421.5 ps); 2 clock pins at 50.9 ps at TT (open) | sign-off of run 7, 86c06ab |
-| clock trunks on M6 and M7 only | no trunk wire below M6 | 93.1% of 9,640 um on M6 and M7; 104 landings over 1 um and 99 M5 jogs (open) | clock-layer report on run 7, 86c06ab |
-| SLVT share | <= 25% of cells | 2.3% of logic cells | floorplan check on run 7, 86c06ab |
-| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die, notch x > 132.03, y > 88.02; 65.9% of the L core after routing | floorplan check on run 7, 86c06ab |
-| static IR drop | <= 2% per rail | VDD 2.48% (open), VSS within | sign-off of run 7, 86c06ab |
-| cells | <= 100,000 (planned 50,000) | 95,613 at synthesis | run 7, 86c06ab |
-| bench at 25 multipliers | all runs pass | all eleven pass (b819f40); 29.19 Mpixel/s | make bench-m25, b819f40 and d41bec1 |
-| bench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass; 26/30 and 19/20; 100% lines, 99.8% branches | sign-off of run 7, 86c06ab |
-| gate-level bench, equivalence, crossings | pass | pass | sign-off of run 7, 86c06ab |
-| no control output unknown after reset | none | none (Icarus, four-state) | make reset-unknowns, 86c06ab |
-| scan shift through every chain | all eight | all eight pass on the routed netlist | make scan-shift on run 7, 86c06ab |
-| DRC, LVS, antennas | clean | LVS and antennas pass; DRC: M6.W.2 (22) and V6.S.1-2-3 (717) in the SRAM grid (open) | sign-off of run 7, 86c06ab |
-| sign-off | SIGNOFF PASS | OPEN | sign-off of run 7, 86c06ab |
+| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | sign-off of run 8, c42f67f |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +15.95 ps (func), extracted | sign-off of run 8, c42f67f |
+| hold at SS and FF | >= 0 | +7.7 ps worst | sign-off of run 8, c42f67f |
+| AHB-Lite clock | 2.5 ns | met (within the setup figure above) | sign-off of run 8, c42f67f |
+| max transition | 70 ps data, 40 ps clock | clock pins 26.8 ps worst at TT; 37 data pins over at SS, worst the SRAM clock pin `u_bank2.u_macro/clk` at 119.7 ps (open) | sign-off of run 8, c42f67f |
+| static IR drop | <= 2% per rail | VDD 0.78%, VSS 0.94% | sign-off of run 8, c42f67f |
+| DRC, LVS | clean | pass (the deck on 98 of 486 windows, as sign-off draws them) | sign-off of run 8, c42f67f |
+| RTL against the final netlist | pass | 96 outputs and 7,529 registers reported different (open); equivalence to the synthesized netlist and the gate-level bench pass | sign-off of run 8, c42f67f |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | floorplan check on run 8 |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 92.6% of 9,468 um on M6 and M7; 1,150 problems (open) | `runs/2026-12-22-clock-layers-run8.rst` |
+| clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder; two designed-tree attempts recorded (open) | `runs/2026-12-22-clock-tree-trials.rst` |
+| SLVT share | <= 25% of cells | 2.7% of logic cells | floorplan check on run 8 |
+| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.3% of the L core after routing against the check's 65% (open) | floorplan check on run 8 |
+| cells | <= 100,000 | 95,356 at synthesis (the plan's 50,000 replaced, specification, Size) | run 8, c42f67f |
+| bench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass | sign-off of run 8, c42f67f |
+| scan shift through every chain | all eight | all eight pass on the routed netlist | `make scan-shift` on run 8 |
+| no assertion before reset, random start | eight seeds | all pass | `make random-start`, 29d60de |
+
+Clock figures of run 8 (extracted, `scripts/clock_report.tcl`): `clk` insertion 322.7
+to 413.4 ps with 90.7 ps of skew at SS (run 7: 337.5 to 450.8 ps, 113.3 ps) and 182.0
+to 258.6 ps with 76.5 ps at FF; `hclk` 6.7 ps of skew at SS and 5.8 ps at FF. Hold
+repair after the tree inserted 3,342 buffers (run 7: 8,712), because the scan chains
+are stitched again by clock leaf.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and its review
-table (`doc/design_review.rst`), the bit-exact model (`model/`), the full RTL at 49
-multipliers, the self-checking testbench and its vectors, the grade script, the
-constraints by mode, the flow to GDS on the designed L floorplan with placed timing
-within 5% of the period and routed timing met at every corner, the first whole
-sign-off in both modes (`runs/signoff.csv`), and the project's own checks (floorplan and
-Vt mix, clock layers, scan shift, reset unknowns, `doc/layout_checks.rst` and
-`doc/verification.rst`), each shown to fail on bad inputs.
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with the measured
+size by unit), its review table (`doc/design_review.rst`), the bit-exact model, the
+RTL at 49 multipliers (frozen at 86c06ab; commit 29d60de added only counters that arm
+the assertions after a settled reset), the testbench and its vectors, the grade
+script, the constraints by mode, the flow to GDS with the designed L floorplan, the
+power grid derived in the implementation notes, the port buffers, the chain order,
+the ECO stage as a scripted step, the hand-off view scripts (`make views`, run on
+run 7's database), and the project's own checks, each shown to fail on bad inputs.
 
-RTL freeze: the RTL is frozen at commit 86c06ab with the outline fixed at a die of
-264.06 x 176.04 um and the notch at x > 132.03 um, y > 88.02 um (the flow's
-`OFE_HEIGHT`, and the specification's Floorplan section). A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+Open, each with its figure and reason in `signoff/pending`:
+- data transitions: 37 pins at SS on run 8, worst the SRAM clock pin of `u_bank2`
+  (its leaf buffer stands 66 um from the pin); the ECO variant's routing and
+  sign-off had not ended;
+- the RTL comparison (`rtl`), after three attempts at keeping register names;
+- the clock tree as the specification draws it, and the clock-layer rule at the pins;
+- M8 supply straps, after three grids;
+- utilization after routing, 65.3% against 65%.
 
-Open (each with its figure in `signoff/pending`): data transitions on 713 pins and
-clock transitions on two (the ECO stage `make eco` repaired them on run 7's routed
-database, but its reroute stopped with DRT-1231 on an untouched pin, so no repaired
-database exists yet), static IR drop
-2.48% against 2% (a denser M9 grid is needed), two DRC rules in the via stacks of
-the SRAM grid (a wider cut pitch), the clock-layer report (landings and jogs below
-M6), the tree as the plan draws it (the flow uses the stock tree builder with a leaf
-buffer for each SRAM and a feed for each clock gate, not a strong pin buffer, a root
-at the inner corner and three trunks), utilization after routing over the floorplan
-check's 65%, and the SRAMs' M5 straps (pdngen gives no M4-to-M8 stack). The planned
-size of 50,000 cells does not hold: 49 multipliers are needed for the rate (25
-sustain 29.2 Mpixel/s), and the ABC script that keeps the prefix adders took
-synthesis from 79,069 to 95,613 cells, within the specification's ceiling of
-100,000.
+Not done in this state: `make signoff` from a clean checkout (run 8 was built stage
+by stage in one work folder), the hand-off views from run 8, `signoff run --release`,
+and release 1.0.
 
-CI (`.ci/run`, which calls `make ci`) passed in 18 minutes 56 seconds on a clean
-clone of commit bf33843 with an empty HOME (the aim is 20), while an ECO run shared the
-machine: the flow to global placement is most of it and runs beside the functional
-checks and the four-state reset simulation.
+CI (`.ci/run`, which calls `make ci`) passed in 18 minutes 18 seconds on a clean
+clone of commit 087f6f8 with an empty HOME.
 
 ## Using the repository
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, and Python 3 with
-KLayout's module (`$PYTHON_EXE`) for the pictures.
+in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Python 3
+with KLayout's module (`$PYTHON_EXE`) for the pictures and the GDS read-back.
 
     make ci           # the test command: model self-test, vectors, warp unit test,
-                      # signoff lock/design/bench/mutants, flow to global placement,
-                      # early sign-off and the floorplan check
+                      # random-start bench, script tests, reset unknowns,
+                      # signoff lock/design/bench/coverage/mutants, flow to global
+                      # placement, early sign-off and the floorplan check
     make place        # synthesis, floorplan and placement under build/flow
-    make final        # on through the clock tree and routing to GDS
-    make signoff      # everything from a clean checkout, then the sign-off and own checks
+    make final        # on through the tree, its repair and routing to GDS
     make eco          # transition repair on the routed database (flow variant eco)
+    make signoff      # everything from a clean checkout: flow, ECO, sign-off,
+                      # own checks and hand-off views
+    make views        # hand-off views from a finished run (VIEWS_RESULTS)
     make cases        # regenerate the bench's vectors from the model
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
-files.
+files. Detailed routing needs about 35 GB of memory.
