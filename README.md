@@ -78,8 +78,10 @@ Not done in this state: `make signoff` from a clean checkout (run 8 was built st
 by stage in one work folder), the hand-off views from run 8, `signoff run --release`,
 and release 1.0.
 
-CI (`.ci/run`, which calls `make ci`) passed in 18 minutes 18 seconds on a clean
-clone of commit 087f6f8 with an empty HOME.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit b76e1bf with
+an empty HOME in 28 minutes 31 seconds, while an ECO route on 14 threads and the
+hand-off views shared the machine, and in 18 minutes 18 seconds on commit 087f6f8
+beside a global route.
 
 ## Using the repository
 
