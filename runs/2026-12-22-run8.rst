@@ -99,8 +99,16 @@ new, resized or moved, and the wires of 220 nets were cleared for routing again.
 
 Its first reroute ran beside the sign-off and was stopped by the machine's memory
 limit in the first pass (``Out of memory: Killed process ... (openroad.bin)
-anon-rss:31859920kB``). A second attempt started once the sign-off's largest checks
-had ended; it is not part of the figures below.
+anon-rss:31859920kB``). The second, run alone, stopped at the end of its first
+pass on a pin of an untouched flop, as run 7's ECO had (``u_stream_out.entries``
+there too)::
+
+    [ERROR DRT-1231] Pin u_stream_out.entries\[7\]\[52\]$_DFFE_PP_/SE does not have access point
+    eco_route: attempt 1 stopped on u_stream_out.entries\[7\]\[52\]$_DFFE_PP_/SE without an access point
+
+``scripts/eco_route.sh`` then cleared that flop's nets and routed again. That attempt
+had not ended when this record was written, and no ECO database enters the figures
+below.
 
 Sign-off
 --------
