@@ -407,5 +407,15 @@ final report and GDS steps run. On run 7 the repair resized 637 cells and insert
 routing (six threads) left 13,397 violations after the first pass and 3,528 after the
 second, and stopped in the third with DRT-1231 (no access point on
 ``u_stream_out.entries[13][39]$_DFFE_PP_/D``, a pin whose cell the repair had not
-touched). The stage has therefore not produced a database yet. The next round
-clears the wires of the nets around such pins as well before routing again.
+touched). On the legalized ECO database no cell beside that flop had been changed
+or moved, so its neighbours' placement does not explain the miss.
+
+The stage now routes in a session of its own (``flow/eco_route.tcl`` on
+``eco_placed.odb``). ``scripts/eco_route.sh`` repeats it up to four times, and after a
+DRT-1231 it clears the wires of every net of the named pin's instance before the next
+attempt. Where the repair changes nothing, the fillers go back and no net is routed
+again. On run 8 the repair found 158 slew violations and inserted 215 buffers; the
+first reroute stopped again with DRT-1231 on an untouched output-queue flop
+(``u_stream_out.entries[7][52]$_DFFE_PP_/SE``), and the retry had not ended when these
+notes were written. Each attempt costs a full pass of pin access and routing over the
+block (about 20 minutes on 14 threads, 31 GB).
