@@ -106,9 +106,24 @@ there too)::
     [ERROR DRT-1231] Pin u_stream_out.entries\[7\]\[52\]$_DFFE_PP_/SE does not have access point
     eco_route: attempt 1 stopped on u_stream_out.entries\[7\]\[52\]$_DFFE_PP_/SE without an access point
 
-``scripts/eco_route.sh`` then cleared that flop's nets and routed again. That attempt
-had not ended when this record was written, and no ECO database enters the figures
-below.
+``scripts/eco_route.sh`` then cleared that flop's nets and routed again. The retry
+routed clean (1,483 violations after its first pass, 0 after the sixth, 36 minutes),
+and the final report and GDS of variant ``eco`` followed. Sign-off's ``electrical``
+and ``slack`` on it (``--only``, the rest not run):
+
+==========================  ==========================  ==========================
+check                       base (routed run 8)         eco variant
+==========================  ==========================  ==========================
+pins over 70 ps, SS         37                          18
+pins over 70 ps, TT and FF  5                           1 (``u_bank2.u_macro/clk``)
+setup, func SS              +15.95 ps                   -36.9 ps (26 endpoints)
+==========================  ==========================  ==========================
+
+The ECO's buffers sit on the velocity multiplier's paths (worst
+``u_velocity.operand_a[6]`` to ``u_velocity.u_multiplier.carry_word[21]``), and its
+repair ran without a timing check. The base variant therefore stays the reference,
+and the figures below are its own. The ECO stage needs ``repair_timing`` after its
+transition repair, or a slack guard on the nets it buffers.
 
 Sign-off
 --------

@@ -21,9 +21,9 @@ whose registers they feed.
 database in both modes. 23 checks pass, among them setup and hold at every corner,
 LVS, equivalence and the gate-level bench, and `ir`, `drc` and `clocks` pass every
 item except the pending rows that run 7 had needed, which are now removed. Two stay
-open on their `signoff/pending` rows: data transitions (37 pins; the ECO stage
-repaired them on run 8's routed database, but that variant's routing had not ended
-when these figures were taken) and the RTL comparison. The figures below come from
+open on their `signoff/pending` rows: data transitions (37 pins; the ECO stage cut
+them to 18 on run 8's routed database but left setup at -36.9 ps, so its variant is
+not the reference) and the RTL comparison. The figures below come from
 the run 8 records of commit dc7f5dd.
 
 ## Targets and measured results
@@ -67,8 +67,8 @@ run 7's database), and the project's own checks, each shown to fail on bad input
 
 Open, each with its figure and reason in `signoff/pending`:
 - data transitions: 37 pins at SS on run 8, worst the SRAM clock pin of `u_bank2`
-  (its leaf buffer stands 66 um from the pin); the ECO variant's routing and
-  sign-off had not ended;
+  (its leaf buffer stands 66 um from the pin); the ECO variant has 18 pins over
+  but misses setup by 36.9 ps, because the stage repairs without a timing check;
 - the RTL comparison (`rtl`), after three attempts at keeping register names;
 - the clock tree as the specification draws it, and the clock-layer rule at the pins;
 - M8 supply straps, after three grids;
