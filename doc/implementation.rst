@@ -416,6 +416,10 @@ DRT-1231 it clears the wires of every net of the named pin's instance before the
 attempt. Where the repair changes nothing, the fillers go back and no net is routed
 again. On run 8 the repair found 158 slew violations and inserted 215 buffers; the
 first reroute stopped again with DRT-1231 on an untouched output-queue flop
-(``u_stream_out.entries[7][52]$_DFFE_PP_/SE``), and the retry had not ended when these
-notes were written. Each attempt costs a full pass of pin access and routing over the
-block (about 20 minutes on 14 threads, 31 GB).
+(``u_stream_out.entries[7][52]$_DFFE_PP_/SE``), and the retry with that flop's nets
+cleared routed clean in 36 minutes. Each attempt costs a full pass of pin access and
+routing over the block (31 GB). The repaired variant had 18 pins over the limit at SS
+against 37, but setup at SS fell to -36.9 ps, because ``repair_design`` buffered
+nets on the velocity multiplier's critical paths with no timing check. The stage
+needs a timing repair after its transition repair before its variant can replace
+the routed one.
