@@ -178,16 +178,17 @@ test-reset-unknowns:
 	$(PYTHON) tests/test_reset_unknowns.py
 
 # SIGN-OFF
-# Rebuilds every result from synthesis to GDS, repairs what routing left by the ECO stage, then runs the sign-off,
-# the project's own checks and the hand-off views on the ECO's final database. Every check runs; the target fails
-# if any of them fails.
-SIGNED = $(WORK)/results/asap7/ofe/eco
+# Rebuilds every result from synthesis to GDS, then runs the sign-off, the project's own checks and the hand-off
+# views on the routed database. Every check runs; the target fails if any of them fails. The ECO stage (make eco)
+# is not part of it: both of its attempts on run 8 left more transition misses or a setup miss than the routed
+# database has (implementation notes, ECO stage). SIGNOFF_FLAGS passes --record or --release to the sign-off.
+SIGNED = $(RESULTS)
 SIGNOFF_OUT ?= build/signoff/ofe
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
-	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run signoff/ofe.toml -j $(NUM_CORES) -D work=$(SIGNED) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ofe.toml -j $(NUM_CORES) -D work=$(SIGNED) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-layers CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SIGNED)/6_final.odb || status=1; \
@@ -203,12 +204,15 @@ ECO_IN = $(ECO_WORK)/results/asap7/ofe/base
 ECO_OUT = $(ECO_WORK)/results/asap7/ofe/eco
 ECO_LIBS = $(wildcard $(GRADE_DIR)/SS/asap7sc7p5t_*_LVT_* $(GRADE_DIR)/SS/asap7sc7p5t_*_SLVT_* \
                       $(GRADE_DIR)/SS/asap7sc7p5t_*_RVT_* $(GRADE_DIR)/SS/fakeram*.lib)
+ECO_FAST_LIBS = $(wildcard $(GRADE_DIR)/FF/asap7sc7p5t_*_LVT_* $(GRADE_DIR)/FF/asap7sc7p5t_*_SLVT_* \
+                           $(GRADE_DIR)/FF/asap7sc7p5t_*_RVT_* $(GRADE_DIR)/FF/fakeram*.lib)
 ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_OUT) $(ECO_WORK)/logs/asap7/ofe/eco
 	ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(abspath $(ECO_OUT)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
+	  OFE_ECO_FAST_LIBS="$(abspath $(ECO_FAST_LIBS))" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="$(ECO_FILL)" \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_WORK)/logs/asap7/ofe/eco/eco.log

@@ -423,3 +423,14 @@ against 37, but setup at SS fell to -36.9 ps, because ``repair_design`` buffered
 nets on the velocity multiplier's critical paths with no timing check. The stage
 needs a timing repair after its transition repair before its variant can replace
 the routed one.
+
+The second attempt (record ``runs/2026-12-22-eco-trials.rst``) loads both corners,
+buffers the long clock wires that no repair step touches (a ``BUFx16f`` at each
+clock port, and one halfway to an SRAM clock pin more than 45 um from its leaf
+buffer), repairs transitions at a 20% margin and then setup and hold. The clock
+buffers cleared the SRAM pin and the two root inputs, and the clock transitions
+passed, but the variant had 96 pins over at SS and setup at -32.1 ps, against the
+5.3 ps that the session saw. The session judges every net that it creates or
+reroutes without parasitics (EST-0027), so its repairs cannot see the wires that
+routing then gives them. ``make signoff`` therefore signs off the routed database,
+and ``make eco`` stays a stage of its own until a variant beats it.

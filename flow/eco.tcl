@@ -1,17 +1,29 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs the transition misses that sign-off finds on the routed layout (with the flow's own extraction), then
-# reroutes only what changed. Unchanged cells keep their places.
+# Repairs what routing left on the routed layout (with the flow's own extraction), then reroutes only what changed.
+# Unchanged cells keep their places. Both corners are loaded: the slow one for transitions and setup, the fast one
+# for hold.
 set_thread_count $::env(NUM_CORES)
+define_corners slow fast
 foreach lib $::env(OFE_ECO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(OFE_ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(ECO_IN)/6_final.odb
 read_sdc $::env(ECO_IN)/6_final.sdc
 source $::env(OFE_ROOT)/flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_IN)/6_final.spef
+read_spef -corner slow $::env(ECO_IN)/6_final.spef
+read_spef -corner fast $::env(ECO_IN)/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M6-M7
 report_check_types -max_slew -max_capacitance -violators -format end > $::env(ECO_OUT)/eco_before.rpt
+proc eco_slack {label} {
+  puts "eco: $label: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+        hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+}
+eco_slack "before"
 
 # STATE BEFORE
 set block [ord::get_db_block]
@@ -20,10 +32,69 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# REPAIR
+# CLOCK BUFFERS
+# No repair step touches clock nets, so two kinds of long clock wire are buffered here (implementation notes, ECO
+# stage): the wire from each clock port to the tree's root, which the port's driver (the SDC's driving cell) drives
+# alone, gets a strong buffer at the port; and an SRAM clock pin that lies more than 45 um from its leaf
+# buffer gets a second one halfway.
+set eco_clock_buffer BUFx16f_ASAP7_75t_L
+set eco_sram_reach 45.0
+proc eco_centre {shape} {
+  set box [$shape getBBox]
+  return [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+}
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco: clock $name has no port"
+    }
+    lassign [eco_centre $bterm] x y
+    insert_buffer -buffer_cell $eco_clock_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+      -buffer_name ofe_clock_port_$name -net_name ofe_clock_port_${name}_net
+    puts "eco: clock port $name buffered at ($x $y)"
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: [$inst getName]/clk has no driver"
+  }
+  lassign [eco_centre $pin] px py
+  lassign [eco_centre $driver] dx dy
+  set reach [expr {abs($px - $dx) + abs($py - $dy)}]
+  if {$reach <= $eco_sram_reach} {
+    continue
+  }
+  set x [expr {($px + $dx) / 2.0}]
+  set y [expr {($py + $dy) / 2.0}]
+  set label [string map {. _} [$inst getName]]
+  insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
+    -buffer_name ofe_sram_half_$label -net_name ofe_sram_half_${label}_net
+  puts "eco: [$inst getName]/clk [format %.1f $reach] um from its leaf buffer: second buffer at ($x $y)"
+}
+
+# REPAIR
+# Transitions first, with a margin for the extraction of the new wires, then setup and hold, which the
+# transition repair and the clock buffers move.
+repair_design -slew_margin 20 -cap_margin 10
+eco_slack "after the transition repair"
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+eco_slack "after the timing repair"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.

@@ -3,7 +3,7 @@ design = "$design"
 
 [vars]
 design = "design.json"
-work = "build/flow/results/asap7/ofe/eco"
+work = "build/flow/results/asap7/ofe/base"
 
 [files]
 synth = "$work/1_2_yosys.v"
