@@ -50,8 +50,12 @@ floorplan: synth
 place: floorplan
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) place
 
-# The tree, its repair in a session of its own (flow/cts_repair.tcl), and the stage's copy.
+# The tree, its repair in a session of its own (flow/cts_repair.tcl), and the stage's copy. The do- targets run
+# unconditionally, so the stage is a file rule on the placed database: a later make final or make signoff keeps a
+# finished tree and everything routed from it.
 cts: place
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) do-4_1_cts
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair run
 	$(ORFS) OFE_HEIGHT=$(OFE_HEIGHT) do-4_cts
