@@ -189,10 +189,12 @@ test-reset-unknowns:
 SIGNED = $(RESULTS)
 SIGNOFF_OUT ?= build/signoff/ofe
 SIGNOFF_FLAGS ?=
+# Cores for the sign-off run alone; the flow's stages keep NUM_CORES, at which their results repeat.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/ofe.toml -j $(NUM_CORES) -D work=$(SIGNED) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) -D work=$(SIGNED) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-layers CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SIGNED)/6_final.odb || status=1; \
