@@ -432,5 +432,14 @@ buffers cleared the SRAM pin and the two root inputs, and the clock transitions
 passed, but the variant had 96 pins over at SS and setup at -32.1 ps, against the
 5.3 ps that the session saw. The session judges every net that it creates or
 reroutes without parasitics (EST-0027), so its repairs cannot see the wires that
-routing then gives them. ``make signoff`` therefore signs off the routed database,
-and ``make eco`` stays a stage of its own until a variant beats it.
+routing then gives them.
+
+The third attempt, the stage as it now stands, keeps the clock buffers and opens
+only the nets with a pin above 63 ps (90% of the limit) to ``repair_design``. Every
+other net is held don't-touch, and no timing repair follows. On run 8R it changed
+175 cells, and its variant had 8 pins over at SS (32 before) and none at TT or FF.
+Setup fell to -32.2 ps and an output path to -14.1 ps, because two of the open nets
+lie on the most critical paths (the velocity multiplier's operand and the filter
+array's reset to ``m_axis_tvalid``) and ``repair_design`` buffered them without a
+slack guard. ``make signoff`` therefore signs off the routed database, and ``make
+eco`` stays a stage of its own until a variant beats it.

@@ -88,13 +88,33 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Transitions first, with a margin for the extraction of the new wires, then setup and hold, which the
-# transition repair and the clock buffers move.
+# The repair session has no parasitics for the wires that it creates or reroutes (EST-0027), so a repair of the
+# whole block misjudges the nets it touches. Only nets with a pin above 90% of the 70 ps limit are open to the
+# transition repair, every other net is held as routed and extracted, and no timing repair follows
+# (implementation notes, ECO stage).
+set eco_near [sta::time_sta_ui 63e-12]
+set targets [dict create]
+foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_near} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set targets [get_full_name $net] $slew
+  }
+}
+puts "eco: [dict size $targets] nets with a pin above [format %.1f $eco_near] ps"
+dict for {net slew} $targets {
+  puts "eco: target $net [format %.1f $slew]"
+}
+set_dont_touch [get_nets *]
+foreach net [dict keys $targets] {
+  unset_dont_touch [get_nets $net]
+}
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_touch [get_nets *]
 eco_slack "after the transition repair"
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-eco_slack "after the timing repair"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.

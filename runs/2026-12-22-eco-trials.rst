@@ -79,12 +79,70 @@ rerouted nets as if they had no wire; the 5.3 ps of setup that the session saw
 became -32.1 ps once extracted, and the clock-port buffer delays every launch, which
 takes ``m_axis_tvalid`` under its output budget.
 
+Attempt 3: a repair held to the nets near the limit
+---------------------------------------------------
+
+Attempt 2 showed that a repair of the whole block misjudges every net it touches.
+Attempt 3 keeps attempt 2's clock buffers and opens only the nets with a pin above
+90% of the limit (63 ps, with the flow's extraction) to ``repair_design``. Every
+other net is marked don't-touch for the repair, and no timing repair follows. It ran
+on the routed database of run 8R (``runs/2026-12-22-release-run.rst``), with
+``flow/eco.tcl`` of this record's commit::
+
+    make eco ECO_WORK=.../eco10 GRADE_DIR=.../grade NUM_CORES=8
+
+The session's log::
+
+    eco: before: setup 19.5 ps, hold 8.7 ps
+    eco: u_bank2.u_macro/clk 65.7 um from its leaf buffer: second buffer at (109.45599999999999 144.2955)
+    eco: 145 nets with a pin above 63.0 ps
+    [INFO RSZ-0034] Found 143 slew violations.
+    [INFO RSZ-0039] Resized 115 instances.
+    [INFO RSZ-0038] Inserted 57 buffers in 37 nets.
+    eco: after the transition repair: setup -9.0 ps, hold 8.7 ps
+    eco: 175 new, resized or moved cells; wires of 412 nets cleared
+
+Detailed routing took 27 min 22 s on 8 threads at a peak of 31.4 GB (1,872
+violations after the first pass, 0 after the eighth). Sign-off ``--only
+electrical,slack,clocks`` on variant ``eco``::
+
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 8 pins over; worst u_coef_bridge.coef_command_data[25]$_DFFE_PP_/SI 0.08479 ns (at most 0.07),
+             _089235_/A 0.08476 ns (at most 0.07)
+    FAIL  slack        34 of 36 items passed
+        fail setup/func/SS: -0.032232 ns (at least 0), u_velocity.operand_a[5]$_DFF_P_/QN to
+             u_velocity.u_multiplier.carry_word[26]$_DFF_P_/D; 23 of 23314 endpoints miss, by 0.348 ns in all
+        fail output_setup/func/SS: -0.014112 ns (at least 0), u_array.u_filter_array.reset_q$_DFF_P_/QN to m_axis_tvalid
+
+==========================  ==================  ==================
+check                       run 8R (base)       attempt 3
+==========================  ==================  ==================
+pins over 70 ps, SS         32                  8
+pins over 70 ps, TT, FF     4, 3                0, 0
+setup, func SS              +21.2 ps            -32.2 ps
+output setup, func SS       +21.2 ps            -14.1 ps
+==========================  ==================  ==================
+
+The transitions came down to eight pins at SS, all on the coefficient scan path
+and its repeaters, and the SRAM clock pin and both tree roots pass. Setup did not
+hold. ``repair_design`` met the slew on two of the open nets with repeaters, and
+both nets lie on the block's most critical paths: ``u_velocity.operand_a[5]``'s
+output now drives two ``BUFx2`` repeaters (``wire19757``, ``wire19756``) into the
+velocity multiplier, and the net of ``_170236_/A`` (85.0 ps in run 8R) sits on the
+filter array's reset path to ``m_axis_tvalid``, which had the run's worst slack,
++21.2 ps. The repair has no slack guard, so a net near the transition limit on a
+critical path is buffered like any other. The variant's layout is
+``runs/2026-12-22-eco-attempt3.png``.
+
 Outcome
 -------
 
-Neither variant is better than the routed database, so ``make signoff`` signs off
-the routed database and leaves ``make eco`` as a stage of its own. The next attempt
-needs estimated parasitics on the changed nets in the repair session
-(``estimate_parasitics`` for them, the extraction for the rest), fewer changed cells
-than attempt 2's 2,843, and the port budgets measured with the clock-port buffer in
-place.
+No attempt gives a variant better than the routed database: attempt 1 left 18 pins
+over at -36.9 ps, attempt 2 96 pins at -32.1 ps, and attempt 3 8 pins at -32.2 ps
+with an output path at -14.1 ps. ``make signoff`` therefore signs off the routed
+database, and the data transitions stay on the pending list with run 8R's 32 pins.
+What limits the stage is the repair itself: ``repair_design`` has no slack guard,
+and a timing repair in the same session cannot see the wires that routing will give
+the nets it changes (EST-0027). A fourth attempt would size the drivers of open
+nets with less than about 50 ps of setup slack instead of buffering them, and buffer
+only the rest.
