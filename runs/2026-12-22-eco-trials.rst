@@ -113,6 +113,7 @@ electrical,slack,clocks`` on variant ``eco``::
         fail setup/func/SS: -0.032232 ns (at least 0), u_velocity.operand_a[5]$_DFF_P_/QN to
              u_velocity.u_multiplier.carry_word[26]$_DFF_P_/D; 23 of 23314 endpoints miss, by 0.348 ns in all
         fail output_setup/func/SS: -0.014112 ns (at least 0), u_array.u_filter_array.reset_q$_DFF_P_/QN to m_axis_tvalid
+    PASS  clocks       16 of 16 items passed
 
 ==========================  ==================  ==================
 check                       run 8R (base)       attempt 3
