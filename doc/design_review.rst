@@ -282,12 +282,3 @@ findings from run 7's reports. None of them went through an independent reading.
      - medium
      - Synthesis keeps one word per register and names flops after their bits.
      - Run 8's sign-off (``rtl``).
-   * - I7
-     - Synthesis rebuilt each memory read port's address register as unnamed
-       copies (``_173192_`` to ``_173199_`` in run 8), which the RTL comparison
-       could not pair.
-     - low
-     - ``memory_dff`` is left out of the coarse pass, so those registers keep
-       their RTL names.
-     - The RTL comparison on the synthesized netlist
-       (``runs/2026-12-22-rtl-diagnosis.rst``); run 9's sign-off (``rtl``).

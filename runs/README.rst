@@ -148,3 +148,43 @@ area from the stage's report.
      -
      -
      - ``2026-12-22-clock-tree-trials.rst``
+   * - ECO attempts 1 and 2 on run 8
+     - 3d3185e, 41e2763
+     - ECO variant; sign-off ``--only``
+     - -36.9 and -32.1 (extracted, func SS)
+     - see record
+     -
+     - 0
+     - 0 router
+     -
+     - ``2026-12-22-eco-trials.rst``
+   * - run 8R, run 8's flow by ``make signoff`` from a clean checkout
+     - a2da154
+     - GDS; sign-off, ``--release``, own checks, views
+     - +21.2 (extracted, func SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router; deck passes
+     - 14,947
+     - ``2026-12-22-release-run.rst``
+   * - ECO attempt 3 on run 8R, repair held to nets above 63 ps
+     - 859d5b2
+     - ECO variant; sign-off ``--only electrical,slack,clocks``
+     - -32.2 (extracted, func SS)
+     - see record
+     -
+     - 0
+     - 0 router
+     -
+     - ``2026-12-22-eco-trials.rst``
+   * - run 9, release run (``memory_dff`` left out of synthesis)
+     - e9ce666
+     - GDS; sign-off, ``--release``, own checks, views
+     - R9_SETUP (extracted, func SS)
+     - 0
+     - R9_HOLD (FF)
+     - 0
+     - 0 router; deck passes
+     - R9_AREA
+     - ``2026-12-22-release-run.rst``
