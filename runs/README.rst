@@ -158,7 +158,7 @@ area from the stage's report.
      - 0 router
      -
      - ``2026-12-22-eco-trials.rst``
-   * - run 8R, run 8's flow by ``make signoff`` from a clean checkout
+   * - run 8R, release run: run 8's flow by ``make signoff`` from a clean checkout
      - a2da154
      - GDS; sign-off, ``--release``, own checks, views
      - +21.2 (extracted, func SS)
@@ -178,13 +178,13 @@ area from the stage's report.
      - 0 router
      -
      - ``2026-12-22-eco-trials.rst``
-   * - run 9, release run (``memory_dff`` left out of synthesis)
+   * - run 9, ``memory_dff`` left out of synthesis (not released)
      - e9ce666
-     - GDS; sign-off, ``--release``, own checks, views
-     - R9_SETUP (extracted, func SS)
+     - GDS; sign-off, ``--release``, own checks
+     - +9.6 (extracted, func SS)
      - 0
-     - R9_HOLD (FF)
+     - +4.7 (FF)
      - 0
      - 0 router; deck passes
-     - R9_AREA
+     - 15,000
      - ``2026-12-22-release-run.rst``

@@ -7,11 +7,11 @@ ofe,core_area_um2,44602.6
 ofe,die_area_um2,46485.1
 ofe,excepted_endpoints,2194
 ofe,exceptions,18
-ofe,hold_slack_ns,0.007721
+ofe,hold_slack_ns,0.008678
 ofe,max_delays_ns,1
 ofe,period_ns,1
-ofe,power_mw,89.2778
-ofe,setup_slack_ns,0.01595
+ofe,power_mw,89.2754
+ofe,setup_slack_ns,0.0212
 ofe,synth_cells,95348
 ofe,timed_endpoints,46836
-ofe,wire_length_um,573381
+ofe,wire_length_um,573272

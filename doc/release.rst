@@ -1,0 +1,88 @@
+Release 1.0
+===========
+
+Release 1.0 is the block as ``make signoff`` builds it from a clean checkout. The
+release run, run 8R (``runs/2026-12-22-release-run.rst``), built it from commit
+a2da154 with ``NUM_CORES=12`` in 1 hour 50 minutes. Later commits change only
+documents, the text of the pending list, the recorded figures and the ECO stage,
+which ``make signoff`` does not run. It is **not signed off**:
+sign-off ends SIGNOFF OPEN with two items on the pending list, ``signoff run
+--release`` ends SIGNOFF FAIL on the same two, and the project's clock-layer report
+fails. Every open item is in ``signoff/pending`` with its figure and reason.
+
+Hand-off
+--------
+
+``make signoff`` writes the views under ``build/flow/views`` from the routed
+database. The integration notes describe each of them, the corner and mode it is
+for, and how it was read back.
+
+* ``ofe.gds``, the layout, with the SRAMs as the kit's empty abstract cells;
+* ``ofe.lef``, the abstract of the L, pins on the west and south edges, supply pins on
+  the M9 straps, nothing in the notch;
+* ``ofe.v`` and ``ofe_physical.v``, the netlist without and with fill, taps and
+  decaps;
+* ``lib/ofe_func_{SS,TT,FF}.lib``, timing models from the aged libraries;
+* ``spef/ofe_{SS,TT,FF}.spef``, the parasitics that sign-off extracted;
+* ``sdc/ofe_{func,shift}_{SS,TT,FF}.sdc``, stand-alone constraints with numeric port
+  delays and loads;
+* ``ofe_pins.csv``, every pin with its edge, layer and centre;
+* the clock-layer report, ``build/flow/reports/asap7/ofe/base/clock_layers.txt``
+  (excerpt in ``runs/2026-12-22-release-run.rst``).
+
+Figures of the release run
+--------------------------
+
+Sign-off of the routed database, from ``build/signoff/ofe/report.json`` of that run
+(``runs/signoff.csv`` holds the recorded figures):
+
+=================================  ==========================================
+figure                             release run
+=================================  ==========================================
+setup, worst (func, SS)            +21.2 ps
+hold, worst (func, FF)             +8.7 ps
+setup in ``shift`` (SS)            +770.1 ps
+data pins over 70 ps               32 at SS, 4 at TT, 3 at FF (open)
+register clock pins over 40 ps     none (worst 26.9 ps, TT)
+clock skew, port skew              71.8 ps, 16.4 ps
+static IR drop                     VDD 0.78%, VSS 0.94%
+power, workload                    89.28 mW
+throughput, workload               54.78 Mpixel/s
+cells at synthesis                 95,356
+standard-cell area                 14,947 um2 (65.3% of the L core)
+die                                264.06 x 176.04 um
+wire length                        573,272 um, 0 router violations
+DRC, LVS, equivalence, gatesim     pass
+RTL comparison                     96 outputs, 7,531 registers differ (open)
+=================================  ==========================================
+
+``signoff run signoff/ofe.toml --release`` on the same database::
+
+    SIGNOFF FAIL ofe (not signed off): 27 passed; failed: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks on it: the floorplan check passes but for its two open
+items (utilization 65.3% against 65%, no M8 straps), the clock-layer report fails
+(1,140 problems, 92.7% of the trunk wire on M6 and M7), and the scan shift and
+reset checks pass.
+
+Known limitations
+-----------------
+
+Each item below is on ``signoff/pending`` with its figure and reason, or is
+stated in the integration notes.
+
+* Data transitions: 32 pins over 70 ps at SS, worst the SRAM clock pin
+  ``u_bank2.u_macro/clk`` at 116.2 ps. Three ECO attempts each lost setup.
+* RTL comparison: 96 outputs and 7,531 registers reported different, mostly from
+  eight read-address registers that synthesis rebuilds without names. The fix
+  (run 9) is not in this release because run 9 missed the clock transition at TT.
+  ``equiv`` and the gate-level bench pass.
+* Clock tree: the stock tree builder, not the tree that the specification draws.
+  The tree's own buffer inputs and three SRAM clock pins exceed 40 ps at SS, which
+  no sign-off check holds them to.
+* Clock trunks: 7.3% of the trunk wire lies below M6, at pin landings and short
+  segments.
+* Supply: straps on M9 only; the floorplan check asks for M8 straps as well.
+* Utilization after routing: 65.3% of the L core against the floorplan check's 65%.
+* The SRAMs are the kit's abstract cells with typical-only timing, and the kit has
+  no device-level LVS.
