@@ -441,5 +441,8 @@ other net is held don't-touch, and no timing repair follows. On run 8R it change
 Setup fell to -32.2 ps and an output path to -14.1 ps, because two of the open nets
 lie on the most critical paths (the velocity multiplier's operand and the filter
 array's reset to ``m_axis_tvalid``) and ``repair_design`` buffered them without a
-slack guard. ``make signoff`` therefore signs off the routed database, and ``make
-eco`` stays a stage of its own until a variant beats it.
+slack guard. The stage as it now stands adds that guard: a net whose driver has
+less than 50 ps of setup slack stays closed. On run 8R this left 16 pins over at SS
+(3 at TT, 2 at FF) with setup at +3.2 ps and hold at +8.2 ps, on ``electrical``,
+``slack`` and ``clocks`` alone. ``make signoff`` still signs off the routed
+database, because the variant has not been through the whole sign-off.

@@ -90,20 +90,39 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The repair session has no parasitics for the wires that it creates or reroutes (EST-0027), so a repair of the
 # whole block misjudges the nets it touches. Only nets with a pin above 90% of the 70 ps limit are open to the
-# transition repair, every other net is held as routed and extracted, and no timing repair follows
+# transition repair, every other net is held as routed and extracted, and no timing repair follows. repair_design
+# has no slack guard, so a net whose driver has less than 50 ps of setup slack stays closed as well
 # (implementation notes, ECO stage).
 set eco_near [sta::time_sta_ui 63e-12]
+set eco_guard [sta::time_sta_ui 50e-12]
 set targets [dict create]
+set guarded [dict create]
 foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $eco_near} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
+  if {$net eq ""} {
+    continue
+  }
+  set critical 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set slack [get_property $driver slack_max]
+    if {$slack ne "INF" && $slack < $eco_guard} {
+      set critical 1
+    }
+  }
+  if {$critical} {
+    dict set guarded [get_full_name $net] $slew
+  } else {
     dict set targets [get_full_name $net] $slew
   }
 }
+dict for {net slew} $guarded {
+  puts "eco: guarded $net [format %.1f $slew]"
+}
+puts "eco: [dict size $guarded] nets near the limit left closed, their drivers under [format %.1f $eco_guard] ps of slack"
 puts "eco: [dict size $targets] nets with a pin above [format %.1f $eco_near] ps"
 dict for {net slew} $targets {
   puts "eco: target $net [format %.1f $slew]"

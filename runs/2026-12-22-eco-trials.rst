@@ -135,15 +135,67 @@ filter array's reset path to ``m_axis_tvalid``, which had the run's worst slack,
 critical path is buffered like any other. The variant's layout is
 ``runs/2026-12-22-eco-attempt3.png``.
 
+Attempt 4: the same, with a slack guard
+---------------------------------------
+
+Attempt 3 lost its setup on nets that ``repair_design`` buffered although they lay
+on the most critical paths. Attempt 4 keeps attempt 3 and leaves closed every open
+net whose driver has less than 50 ps of setup slack (with the flow's extraction),
+so that the repair cannot add delay where the block has none to spare. Same
+database and command as attempt 3, ``flow/eco.tcl`` of this record's commit::
+
+    eco: before: setup 19.5 ps, hold 8.7 ps
+    eco: guarded net17803 80.1
+    eco: guarded _005798_ 68.2
+    eco: guarded _051540_ 63.9
+    eco: guarded _051885_ 84.3
+    eco: guarded _052244_ 64.1
+    eco: 5 nets near the limit left closed, their drivers under 50.0 ps of slack
+    eco: 140 nets with a pin above 63.0 ps
+    [INFO RSZ-0034] Found 138 slew violations.
+    [INFO RSZ-0039] Resized 115 instances.
+    [INFO RSZ-0038] Inserted 47 buffers in 32 nets.
+    eco: after the transition repair: setup 19.5 ps, hold 8.7 ps
+    eco: 165 new, resized or moved cells; wires of 407 nets cleared
+
+Detailed routing took 24 min 10 s on 8 threads at a peak of 31.5 GB (1,858
+violations after the first pass, 0 after the seventh). Sign-off ``--only
+electrical,slack,clocks`` on variant ``eco`` (``-j 12``)::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 16 pins over; worst wire3628/A 0.09027 ns (at most 0.07), _125210_/Y 0.08935 ns (at most 0.07)
+        fail slew/func/TT: 3 pins over; worst _170236_/A 0.07687 ns (at most 0.07), _113126_/B 0.07388 ns (at most 0.07)
+        fail slew/func/FF: 2 pins over; worst _170236_/A 0.07533 ns (at most 0.07), _113126_/B 0.07199 ns (at most 0.07)
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=0.003166 hold_slack_ns=0.008244
+
+==========================  ==================  ==================  ==================
+check                       run 8R (base)       attempt 3           attempt 4
+==========================  ==================  ==================  ==================
+pins over 70 ps, SS         32                  8                   16
+pins over 70 ps, TT, FF     4, 3                0, 0                3, 2
+setup, func SS              +21.2 ps            -32.2 ps            +3.2 ps
+output setup, func SS       +21.2 ps            -14.1 ps            met
+hold, worst                 +8.7 ps             +8.7 ps             +8.2 ps
+==========================  ==================  ==================  ==================
+
+This is the first variant that keeps timing while halving the transition misses.
+The pins that remain are those on the guarded nets and their neighbours
+(``_170236_/A`` on the reset path to ``m_axis_tvalid``, ``wire3628/A``,
+``_125210_/Y``) and the coefficient scan path. Setup still fell by 18 ps, where the
+session saw none, so some of the repaired nets share paths with the critical ones
+through their loads. The layout is ``runs/2026-12-22-eco-attempt4.png``.
+
 Outcome
 -------
 
-No attempt gives a variant better than the routed database: attempt 1 left 18 pins
-over at -36.9 ps, attempt 2 96 pins at -32.1 ps, and attempt 3 8 pins at -32.2 ps
-with an output path at -14.1 ps. ``make signoff`` therefore signs off the routed
-database, and the data transitions stay on the pending list with run 8R's 32 pins.
-What limits the stage is the repair itself: ``repair_design`` has no slack guard,
-and a timing repair in the same session cannot see the wires that routing will give
-the nets it changes (EST-0027). A fourth attempt would size the drivers of open
-nets with less than about 50 ps of setup slack instead of buffering them, and buffer
-only the rest.
+Attempts 1 to 3 gave variants worse than the routed database: 18 pins over at
+-36.9 ps, 96 pins at -32.1 ps, and 8 pins at -32.2 ps with an output path at
+-14.1 ps. Attempt 4 halves run 8R's misses to 16 pins at SS and meets setup and
+hold, on the three checks it ran (``electrical``, ``slack``, ``clocks``). ``make
+signoff`` still signs off the routed database, so release 1.0 carries run 8R's 32
+pins. Taking the ECO variant into ``make signoff`` needs the whole sign-off on it
+first. What limits the stage: ``repair_design`` has no slack guard of its own, a
+timing repair in the same session cannot see the wires that routing will give the
+nets it changes (EST-0027), and the guarded nets keep their misses.

@@ -178,6 +178,16 @@ area from the stage's report.
      - 0 router
      -
      - ``2026-12-22-eco-trials.rst``
+   * - ECO attempt 4 on run 8R, with a 50 ps slack guard
+     - ECO_COMMIT
+     - ECO variant; sign-off ``--only electrical,slack,clocks``
+     - +3.2 (extracted, func SS)
+     - 0
+     - +8.2
+     - 0
+     - 0 router
+     -
+     - ``2026-12-22-eco-trials.rst``
    * - run 9, ``memory_dff`` left out of synthesis (not released)
      - e9ce666
      - GDS; sign-off, ``--release``, own checks
