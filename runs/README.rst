@@ -179,7 +179,7 @@ area from the stage's report.
      -
      - ``2026-12-22-eco-trials.rst``
    * - ECO attempt 4 on run 8R, with a 50 ps slack guard
-     - ECO_COMMIT
+     - 32f6b7d
      - ECO variant; sign-off ``--only electrical,slack,clocks``
      - +3.2 (extracted, func SS)
      - 0
