@@ -87,7 +87,7 @@ Attempt 3 keeps attempt 2's clock buffers and opens only the nets with a pin abo
 90% of the limit (63 ps, with the flow's extraction) to ``repair_design``. Every
 other net is marked don't-touch for the repair, and no timing repair follows. It ran
 on the routed database of run 8R (``runs/2026-12-22-release-run.rst``), with
-``flow/eco.tcl`` of this record's commit::
+``flow/eco.tcl`` of commit 859d5b2::
 
     make eco ECO_WORK=.../eco10 GRADE_DIR=.../grade NUM_CORES=8
 
@@ -142,7 +142,7 @@ Attempt 3 lost its setup on nets that ``repair_design`` buffered although they l
 on the most critical paths. Attempt 4 keeps attempt 3 and leaves closed every open
 net whose driver has less than 50 ps of setup slack (with the flow's extraction),
 so that the repair cannot add delay where the block has none to spare. Same
-database and command as attempt 3, ``flow/eco.tcl`` of this record's commit::
+database and command as attempt 3, ``flow/eco.tcl`` of commit 32f6b7d::
 
     eco: before: setup 19.5 ps, hold 8.7 ps
     eco: guarded net17803 80.1
