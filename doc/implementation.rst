@@ -444,5 +444,6 @@ array's reset to ``m_axis_tvalid``) and ``repair_design`` buffered them without 
 slack guard. The stage as it now stands adds that guard: a net whose driver has
 less than 50 ps of setup slack stays closed. On run 8R this left 16 pins over at SS
 (3 at TT, 2 at FF) with setup at +3.2 ps and hold at +8.2 ps, on ``electrical``,
-``slack`` and ``clocks`` alone. ``make signoff`` still signs off the routed
-database, because the variant has not been through the whole sign-off.
+``slack`` and ``clocks``, and its whole sign-off ended SIGNOFF OPEN on the same two
+items as the routed database. ``make signoff`` still signs off the routed database,
+because release 1.0 was built that way; the ECO stage joins it in a later run.

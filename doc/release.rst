@@ -73,8 +73,9 @@ stated in the integration notes.
 
 * Data transitions: 32 pins over 70 ps at SS, worst the SRAM clock pin
   ``u_bank2.u_macro/clk`` at 116.2 ps. Three ECO attempts each lost setup. A fourth,
-  with a slack guard, leaves 16 pins over and meets timing, but its variant has not
-  been through the whole sign-off and is not in this release.
+  with a slack guard, leaves 16 pins over and meets timing, and its whole sign-off
+  ends SIGNOFF OPEN on the same two items, but ``make signoff`` does not run the
+  ECO stage, so it is not in this release.
 * RTL comparison: 96 outputs and 7,531 registers reported different, mostly from
   eight read-address registers that synthesis rebuilds without names. The fix
   (run 9) is not in this release because run 9 missed the clock transition at TT.

@@ -187,15 +187,22 @@ The pins that remain are those on the guarded nets and their neighbours
 session saw none, so some of the repaired nets share paths with the critical ones
 through their loads. The layout is ``runs/2026-12-22-eco-attempt4.png``.
 
+The whole sign-off on the variant followed (``-j 12``, 22 minutes)::
+
+    SIGNOFF OPEN ofe (not signed off): 27 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so DRC, LVS, IR, equivalence, the gate-level bench and the recorded figures all
+pass on it, with the same two items open as on run 8R.
+
 Outcome
 -------
 
 Attempts 1 to 3 gave variants worse than the routed database: 18 pins over at
 -36.9 ps, 96 pins at -32.1 ps, and 8 pins at -32.2 ps with an output path at
 -14.1 ps. Attempt 4 halves run 8R's misses to 16 pins at SS and meets setup and
-hold, on the three checks it ran (``electrical``, ``slack``, ``clocks``). ``make
-signoff`` still signs off the routed database, so release 1.0 carries run 8R's 32
-pins. Taking the ECO variant into ``make signoff`` needs the whole sign-off on it
-first. What limits the stage: ``repair_design`` has no slack guard of its own, a
+hold, and its whole sign-off ends SIGNOFF OPEN on the same two items as run 8R.
+``make signoff`` still signs off the routed database, so release 1.0 carries run
+8R's 32 pins. The next step is to make the ECO stage part of ``make signoff`` and
+sign off its variant, in a run of its own from a clean checkout. What limits the stage: ``repair_design`` has no slack guard of its own, a
 timing repair in the same session cannot see the wires that routing will give the
 nets it changes (EST-0027), and the guarded nets keep their misses.

@@ -72,9 +72,10 @@ project's own checks, each shown to fail on bad inputs.
 Open, each with its figure and reason in `signoff/pending`:
 - data transitions: 32 pins at SS, worst the SRAM clock pin of `u_bank2` (its
   leaf buffer stands 66 um from the pin). Three ECO attempts lost setup; the fourth,
-  with a slack guard, leaves 16 pins over with setup at +3.2 ps on run 8R, judged
-  by `electrical`, `slack` and `clocks` only, so `make signoff` still signs off the
-  routed database (`runs/2026-12-22-eco-trials.rst`);
+  with a slack guard, leaves 16 pins over with setup at +3.2 ps on run 8R, and its
+  whole sign-off is SIGNOFF OPEN on the same two items; `make signoff` still signs
+  off the routed database, as release 1.0 was built
+  (`runs/2026-12-22-eco-trials.rst`);
 - the RTL comparison (`rtl`): synthesis rebuilds eight read-address registers
   without names (`runs/2026-12-22-rtl-diagnosis.rst`). Leaving `memory_dff` out
   took run 9 to 429 registers different and no output, but run 9 missed the clock
