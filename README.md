@@ -86,8 +86,9 @@ Open, each with its figure and reason in `signoff/pending`:
 - M8 supply straps, after three grids;
 - utilization after routing, 65.3% against 65%.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 85c635f with
-an empty HOME in 13 minutes 58 seconds, beside run 9's sign-off.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 9aab09f with
+an empty HOME in 8 minutes 54 seconds, with the machine otherwise idle, and on
+85c635f in 13 minutes 58 seconds beside run 9's sign-off.
 
 ## Using the repository
 
