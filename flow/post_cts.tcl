@@ -72,6 +72,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set ports {}
+set sram_leaves {}
 foreach entry $::ofe_sram_clock_pins {
   lassign $entry name net_name
   set port_net [$block findNet $net_name]
@@ -127,6 +128,34 @@ foreach entry $::ofe_sram_clock_pins {
   $buffer setLocation {*}[$leaf_driver getLocation]
   $buffer setPlacementStatus PLACED
   puts "post_cts: SRAM $name on a leaf buffer from [$feed getName], the input of [$leaf_driver getName] ([expr {$best_distance / 1000.0}] um away)"
+  lappend sram_leaves [list $buffer $leaf_net $clock_pin $px $py $clean]
+}
+
+# SRAM PIN BUFFERS
+# On the stock tree the leaf buffer stands beside its feed, and release run 8R's u_bank2 clock pin, 66 um from its
+# BUFx16f, reached 116.2 ps at SS against the 70 ps data transition limit (its ECO attempts 3 and 4 cleared it with
+# a buffer halfway). Where the pin lies more than 30 um from its leaf buffer, a second buffer stands beside the
+# pin, a tenth of the way back towards the leaf buffer so that it lands in the rows outside the macro's halo.
+if {!([info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed")} {
+  set near_master [$db findMaster BUFx12_ASAP7_75t_L]
+  foreach entry $sram_leaves {
+    lassign $entry buffer leaf_net clock_pin px py clean
+    lassign [$buffer getLocation] bx by
+    set reach [expr {(abs($bx - $px) + abs($by - $py)) / 1000.0}]
+    if {$reach <= 30.0} {
+      continue
+    }
+    set near [odb::dbInst_create $block $near_master "ofe_sram_pin_$clean"]
+    set pin_net [odb::dbNet_create $block "ofe_sram_pin_clk_$clean"]
+    $pin_net setSigType CLOCK
+    $clock_pin disconnect
+    [$near findITerm A] connect $leaf_net
+    [$near findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    $near setLocation [expr {$px + ($bx - $px) / 10}] [expr {$py + ($by - $py) / 10}]
+    $near setPlacementStatus PLACED
+    puts "post_cts: SRAM clock pin of $clean [format %.1f $reach] um from its leaf buffer gets a buffer beside it"
+  }
 }
 
 # CLOCK-GATE INPUTS
@@ -199,6 +228,83 @@ while {$removed > 0} {
     incr removed
   }
 }
+
+# FAR REGISTER CLOCK PINS
+# The tree builder can hang a register straight on an upper-level buffer: in run 9, u_warp.vertical_lane[1] sat
+# 54 um from the BUFx12 whose other loads were five leaf buffers beside it, and its clock pin reached 47.5 ps at TT
+# against the 40 ps clock transition limit. A register or clock-gate clock pin more than 35 um from its driver
+# gets a BUFx4 of its own beside it; pins of one net within 15 um of each other share one.
+set far_master [$db findMaster BUFx4_ASAP7_75t_L]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set dbox [[$driver getInst] getBBox]
+  set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+  set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![regexp {^(DFF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > 35000} {
+      lappend far [list $iterm $x $y [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= 15000} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      incr sx [lindex $entry 1]
+      incr sy [lindex $entry 2]
+    }
+    set gx [expr {$sx / [llength $group]}]
+    set gy [expr {$sy / [llength $group]}]
+    set buffer [odb::dbInst_create $block $far_master "ofe_far_clk_$far_count"]
+    set far_net [odb::dbNet_create $block "ofe_far_clk_net_$far_count"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $far_net
+      puts "post_cts: [[$iterm getInst] getName] [format %.1f [lindex $entry 3]] um from the driver of [$net getName]: on ofe_far_clk_$far_count"
+    }
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+    incr far_count
+  }
+}
+puts "post_cts: $far_count buffers for far register clock pins"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

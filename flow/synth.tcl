@@ -18,7 +18,9 @@ proc edit_stock {text old new} {
 # Yosys's coarse script runs opt_mem_widen, which packs a register array whose ports all sit at constant
 # addresses into a few wide words (u_velocity.sum_save[0] of 200 bits for five 25-bit words). The steps below are
 # the coarse script of Yosys 0.69 with that one pass left out, so memory_map later names every register
-# NAME[word][bit] as the RTL declares it. A Yosys whose coarse script differs stops here.
+# NAME[word][bit] as the RTL declares it. memory_dff is left out as well: it moves a read port's address register
+# into the memory, and memory_map then rebuilds it as unnamed copies, one for each read port (u_stream_out's
+# read_pointer five times), which the RTL comparison cannot pair. A Yosys whose coarse script differs stops here.
 # Inside Tcl, proc and rename are Tcl's own commands, so the Yosys passes of those names go through yosys.
 set coarse_script "proc check flatten (if -flatten) opt_expr opt_clean check opt -nodffe -nosdff fsm (unless -nofsm)\
   opt \[-hier\] wreduce peepopt opt_clean techmap -map +/cmp2lut.v -map +/cmp2lcu.v (if -lut) booth (if -booth)\
@@ -52,7 +54,6 @@ proc coarse_without_widening {} {
   opt_mem_priority
   opt_mem_feedback
   memory_bmux2rom
-  memory_dff
   opt_clean
   memory_share
   opt_clean
