@@ -111,6 +111,7 @@ random-start:
 script-tests:
 	$(PYTHON) tests/test_unit_area.py
 	$(PYTHON) tests/test_register_pairs.py
+	$(PYTHON) tests/test_scan_function.py
 
 function: grade
 	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -181,24 +182,33 @@ reset-unknowns:
 test-reset-unknowns:
 	$(PYTHON) tests/test_reset_unknowns.py
 
+# The scan flops' next state in every graded library is a plain scan multiplexer (README, open items: the RTL
+# comparison, which reads the kit's form with its redundant term differently).
+.PHONY: scan-function
+scan-function: grade
+	$(PYTHON) scripts/check_scan_function.py $(GRADE_DIR)/*/asap7sc7p5t_SEQ_*
+
 # SIGN-OFF
-# Rebuilds every result from synthesis to GDS, then runs the sign-off, the project's own checks and the hand-off
-# views on the routed database. Every check runs; the target fails if any of them fails. The ECO stage (make eco)
-# is not part of it: both of its attempts on run 8 left more transition misses or a setup miss than the routed
-# database has (implementation notes, ECO stage). SIGNOFF_FLAGS passes --record or --release to the sign-off.
-SIGNED = $(RESULTS)
+# Rebuilds every result from synthesis to GDS, repairs the routed database by the ECO stage, then runs the
+# sign-off, the project's own checks and the hand-off views on the repaired database. Every check runs; the target
+# fails if any of them fails. On release run 8R's database the ECO stage's attempt 4 took the pins over the data
+# transition limit from 32 to 16 with setup and hold met (implementation notes, ECO stage), so it is part of the
+# sign-off build. SIGNOFF_FLAGS passes --record or --release to the sign-off.
+SIGNED = $(ECO_OUT)
 SIGNOFF_OUT ?= build/signoff/ofe
 SIGNOFF_FLAGS ?=
 # Cores for the sign-off run alone; the flow's stages keep NUM_CORES, at which their results repeat.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff
 signoff: final
+	$(MAKE) --no-print-directory $(ECO_OUT)/6_final.odb
 	status=0; \
 	signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) -D work=$(SIGNED) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-layers CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-unknowns || status=1; \
+	$(MAKE) --no-print-directory scan-function || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(SIGNED) VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
@@ -214,6 +224,10 @@ ECO_FAST_LIBS = $(wildcard $(GRADE_DIR)/FF/asap7sc7p5t_*_LVT_* $(GRADE_DIR)/FF/a
                            $(GRADE_DIR)/FF/asap7sc7p5t_*_RVT_* $(GRADE_DIR)/FF/fakeram*.lib)
 ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# The stage is a file rule on the routed database, so that make signoff runs it once for each routed database.
+ECO_INPUTS = $(ECO_IN)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pin_nets.tcl scripts/eco_route.sh
+$(ECO_OUT)/6_final.odb: $(ECO_INPUTS)
+	$(MAKE) --no-print-directory eco
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_OUT) $(ECO_WORK)/logs/asap7/ofe/eco

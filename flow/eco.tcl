@@ -135,6 +135,81 @@ repair_design -slew_margin 20 -cap_margin 10
 unset_dont_touch [get_nets *]
 eco_slack "after the transition repair"
 
+# GUARDED NETS: DRIVER SIZES
+# A net left closed by the slack guard keeps its wires and gets no buffer; its driver takes the next larger cell of
+# its function and threshold voltage, up to three steps, until no pin of the net is above the 63 ps mark. A larger
+# driver is faster on that net, so the path through it keeps its slack or gains (attempt 4 left 16 such pins at SS
+# in its sign-off).
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc eco_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc eco_larger {inst} {
+  set cell [get_lib_cells -of_objects $inst]
+  set name [get_name $cell]
+  if {![regexp {_ASAP7_75t_[A-Z]+$} $name suffix]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  if {![regexp {^(.*x)[0-9]+(p[0-9]+)?f?_ASAP7_75t_[A-Z]+$} $name -> family]} {
+    return ""
+  }
+  set seen {}
+  foreach other [get_lib_cells -quiet ${family}*$suffix] {
+    set other_name [get_name $other]
+    if {$other_name in $seen || $other_name eq $name || [eco_dont_use $other_name]
+        || ![regexp "^$family\[0-9\]+(p\[0-9\]+)?f?$suffix\$" $other_name]
+        || ![sta::equiv_cells $cell $other]} {
+      continue
+    }
+    lappend seen $other_name
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $other_name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+set upsized 0
+dict for {net slew} $guarded {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: guarded $net has no single driving cell and keeps its size"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  for {set step 0} {$step < 3 && [eco_net_slew $net] > $eco_near} {incr step} {
+    set larger [eco_larger $inst]
+    if {$larger eq ""} {
+      puts "eco: [get_full_name $inst] ([get_name [get_lib_cells -of_objects $inst]]) has no larger cell for $net"
+      break
+    }
+    set from [get_name [get_lib_cells -of_objects $inst]]
+    replace_cell $inst $larger
+    incr upsized
+    puts "eco: [get_full_name $inst] $from -> $larger for $net ([format %.1f [eco_net_slew $net]] after)"
+  }
+}
+puts "eco: $upsized size steps on the drivers of guarded nets"
+eco_slack "after the driver sizes"
+
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {
