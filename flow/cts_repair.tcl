@@ -16,6 +16,12 @@ estimate_parasitics -placement
 set ::env(SLEW_MARGIN) 0
 set ::env(CAP_MARGIN) 0
 repair_design_helper
+# HOLD DELAY CELLS
+# The platform's *xp* pattern bars the delay cells HB1xp67 to HB4xp67 with the small gates. They are freed for this
+# repair alone, after the transition repair, so that hold is met with fewer cells: on run 10's placement the hold
+# repair inserted 2,067 cells with them against 3,559 buffers without, and the utilization after the tree fell from
+# 64.57% to 64.38% of the L core, at the same setup and hold slack (runs/2026-12-22-run11.rst).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
