@@ -101,6 +101,42 @@ given as the cause. The 429 registers left are carry and sum words of the
 carry-save trees, the same count that ``flow/synth.tcl`` gave on the frozen RTL's
 netlist without layout.
 
+The 429 registers on the routed database
+----------------------------------------
+
+Two runs of ``signoff run --only rtl`` on run 9's routed database (flow of e9ce666,
+``memory_dff`` left out), each with a scratch copy of ``signoff/ofe.toml`` in the
+build folder, four jobs:
+
+==================================================  ===========================
+variant                                             ``rtl``
+==================================================  ===========================
+as built (run 9's own sign-off)                     429 registers different
+``[[retimed]]`` naming the six RTL registers that   429 registers different,
+synthesis merged (``u_velocity.sum_carry[k][18]``   the same list (420 s)
+for k = 0 to 2, ``sum_carry[3][24]``,
+``sum_carry[4][24]``, ``u_warp.vertical_low[2]``)
+corners read from a copy of the graded libraries    PASS, 6 of 6 items
+whose scan flops' next state is written             (400 s)
+``(!D * !SE) + (SE * !SI)``
+==================================================  ===========================
+
+The third variant changes nothing in the database or the RTL, and nothing in the
+libraries but the written form of one function: the kit writes the scan flop's next
+state as ``(!D * !SE) + (!D * !SI) + (SE * !SI)``, whose middle term is the consensus
+of the other two, and the copy leaves that term out. Both forms have the same value
+in all eight rows of ``D``, ``SE`` and ``SI`` (``make scan-function`` evaluates every
+scan flop of the nine graded sequential libraries and passes), so the verdict on the
+same netlist depends on how the function is written, not on what it is. The
+comparison is therefore wrong on this design, and the ``rtl`` item is listed under
+``signoff/pending`` with a reason that starts with ``tool:``. The graded libraries
+that the flow and the sign-off read keep the kit's form.
+
+The six RTL registers without a partner are registers that synthesis merged: it
+keeps one register for each carry-save pair's top bit, where only the XOR of the
+two bits is read, and one product bit of ``u_warp``. Naming them under
+``[[retimed]]`` changed nothing, so ``signoff/ofe.toml`` does not carry that entry.
+
 What we take from it
 --------------------
 
@@ -108,7 +144,8 @@ The read-address copies are the main cause of release 1.0's figures, and leaving
 ``memory_dff`` out fixes them. Run 9 is not the release, because its tree missed the
 clock transition at TT and its data transitions doubled, so the fix was reverted
 for release 1.0 and waits for a run that closes those. The 429 carry-save registers
-and the placement-stage failures after the scan swap are open. The graded libraries
+and the placement-stage failures after the scan swap follow from the way the
+comparison reads the kit's scan-flop function (above). The graded libraries
 keep the kit's scan-flop function; the rewrite above was a diagnostic only.
 
 Not run: the rewritten libraries through timing, ``equiv`` or ``gatesim``, the
