@@ -206,3 +206,33 @@ hold, and its whole sign-off ends SIGNOFF OPEN on the same two items as run 8R.
 sign off its variant, in a run of its own from a clean checkout. What limits the stage: ``repair_design`` has no slack guard of its own, a
 timing repair in the same session cannot see the wires that routing will give the
 nets it changes (EST-0027), and the guarded nets keep their misses.
+
+Attempt 5: driver sizes for the guarded nets (commit 1c53e32)
+-------------------------------------------------------------
+
+The stage now runs inside ``make signoff`` and signs off its variant. Its one
+change from attempt 4: a guarded net keeps its wires and gets no buffer, but its
+driver takes the next larger cell of its function and threshold voltage, up to
+three steps, while any pin of the net is above 63 ps. Tried up to that point on run
+8R's database (two threads, the session alone, no routing)::
+
+    eco: 5 nets near the limit left closed, their drivers under 50.0 ps of slack
+    eco: after the transition repair: setup 19.5 ps, hold 8.7 ps
+    eco: wire17812 BUFx6f_ASAP7_75t_L -> BUFx8_ASAP7_75t_L for net17803 (80.5 after)
+    eco: wire17812 BUFx8_ASAP7_75t_L -> BUFx10_ASAP7_75t_L for net17803 (75.5 after)
+    eco: wire17812 BUFx10_ASAP7_75t_L -> BUFx12_ASAP7_75t_L for net17803 (73.9 after)
+    eco: u_velocity.operand_a[5]$_DFF_P_ (SDFHx4_ASAP7_75t_L) has no larger cell for _005798_
+    eco: _125210_ (OAI21x1_ASAP7_75t_SL) has no larger cell for _051885_
+    eco: _125572_ (OAI21x1_ASAP7_75t_SL) has no larger cell for _052244_
+    eco: 3 size steps on the drivers of guarded nets
+    eco: after the driver sizes: setup 20.4 ps, hold 8.7 ps
+
+The largest buffer took its net from 80.1 to 73.9 ps in the session's estimate, so
+its wire, not its driver, sets that transition; three drivers have no larger cell.
+A further step was tried in the same session and not kept: a ``BUFx6f`` beside each
+of those three drivers (each had over 40 ps of slack). The session then read setup
+at -495.3 ps, because the nets that ``insert_buffer`` creates have no parasitics
+(EST-0027) while the driver's side keeps the long wire's extraction, so neither
+the new transitions nor the slack can be judged before routing; the step was not
+routed and is not in the stage. Attempt 5's result on a whole run is run 11's
+(``2026-12-22-run11.rst``).
