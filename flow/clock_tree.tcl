@@ -364,8 +364,10 @@ foreach port $ports {
 
 # LEGALIZATION
 detailed_placement
+set ::ofe_clock_places [dict create]
 foreach inst $::ofe_clock_cells {
   lassign [$inst getLocation] x y
+  dict set ::ofe_clock_places [$inst getName] [list $x $y]
   puts "clock_tree: [$inst getName] ([[$inst getMaster] getName]) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 

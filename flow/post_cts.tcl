@@ -1,3 +1,63 @@
+# DESIGNED TREE: TRUNK PLACES
+# The tree builder moves the driver of every net that it starts from. On run 10's placement it took each trunk's
+# last repeater 41 to 50 um into its quarter (clk_trunk_upper_left_repeater_1 from 78, 87 to 63, 122 um), so the
+# trunk driver and the gate feeds beside the repeater's old place shared 108 um of wire (72 ps through the repeater
+# at SS, 87 ps of transition at its input at FF). The repeaters go back to where the trunk put them.
+set designed_tree [expr {[info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed"}]
+set block [ord::get_db_block]
+if {$designed_tree} {
+  dict for {name place} $::ofe_clock_places {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lassign $place home_x home_y
+    set moved [expr {(abs($x - $home_x) + abs($y - $home_y)) / 1000.0}]
+    if {$moved > 1.0} {
+      puts "post_cts: $name moved [format %.1f $moved] um by the tree builder, put back"
+    }
+    $inst setLocation $home_x $home_y
+  }
+}
+
+# DESIGNED TREE: GATES BESIDE THEIR TREES
+# The builder also moves each clock gate, though not next to its own first buffer: on run 10's placement the
+# velocity unit's gate stood 25 um from that buffer and 39 um from its feed, and took a BUFx4 for a far clock pin.
+# A gate put back where the trunk put it is worse, because the ICGx1 then drives up to 40 um (the filter array's
+# branch came 71 ps later). Each gate goes beside the first buffer of its tree instead, and the repeaters of its
+# feed are spread again evenly between the feed buffer and the gate.
+if {$designed_tree} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      puts "post_cts: clock gate [$inst getName] drives [llength $loads] pins and stays"
+      continue
+    }
+    $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    set feed [$inst getName]_feed
+    if {![dict exists $::ofe_clock_places $feed]} continue
+    lassign [dict get $::ofe_clock_places $feed] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set repeaters {}
+    while {[dict exists $::ofe_clock_places ${feed}_repeater_[expr {[llength $repeaters] + 1}]]} {
+      lappend repeaters [$block findInst ${feed}_repeater_[expr {[llength $repeaters] + 1}]]
+    }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set run [expr {abs($x1 - $x0)}]
+    set index 0
+    foreach repeater $repeaters {
+      incr index
+      set along [expr {$length * $index / ([llength $repeaters] + 1)}]
+      if {$along <= $run} {
+        $repeater setLocation [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}] $y0
+      } else {
+        $repeater setLocation $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+      }
+    }
+    puts [format "post_cts: clock gate %s beside its first buffer, %.1f um from its feed over %d repeaters" \
+            [$inst getName] [expr {$length / 1000.0}] [llength $repeaters]]
+  }
+}
+
 # SRAM LEAF BUFFERS
 # Each SRAM taken off the tree by pre_cts.tcl gets a buffer of its own, placed beside its clock pin. The buffer
 # takes the input of the nearest leaf driver of the register tree that comes from the same clock net without a
@@ -162,7 +222,6 @@ if {!([info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed
 # The tree builder hangs each clock gate on a leaf net beside registers, and the global router keeps only nets
 # without registers on the clock layers. Each gate gets a buffer of its own from the net one level up, so that
 # its input net is part of the trunk (M6 and M7) at the same insertion delay.
-set designed_tree [expr {[info exists ::env(OFE_CLOCK_TREE)] && $::env(OFE_CLOCK_TREE) eq "designed"}]
 if {!$designed_tree} {
   set gate_master [$db findMaster BUFx4_ASAP7_75t_L]
   foreach inst [$block getInsts] {

@@ -205,6 +205,164 @@ repair does not meet setup on it. Neither tree keeps the clock transitions under
   the largest. It needed eleven rounds on run 8 (eight were not enough on run 7), and
   the report reads many more misses than the pass did.
 
+Attempt 3
+---------
+
+We ran attempt 2's code once more on run 10's placement, tree stage only, to see where
+its setup went. Its clock came out 87 ps later than the stock tree's (mean insertion
+delay 489.7 against 402.4 ps at SS), and a new session of the flow's SDC read -232.0 ps
+of setup on 82 endpoints before any repair. Of these, 57 were SRAM reads into
+registers, 23 were port paths and 2 ran between registers. No clock-gate enable
+failed. The SRAM and port paths failed because the whole clock was late, and the
+lateness was set by the branches that waited for their gates.
+
+The tree builder moves the driver of every net that it starts from. It took each
+trunk's last repeater 41 to 50 um into its quarter (88 um for ``hclk``), for example
+``clk_trunk_upper_left_repeater_1`` from 78, 87 to 63, 122 um. The trunk driver then
+drove 108 um of wire together with the three gate feeds that still stood at the
+repeater's old place:
+
+::
+
+    4   27.76   21.23   31.27  156.45 ^ clk_trunk_upper_left/Y (BUFx24_ASAP7_75t_L)
+    1    1.61   14.65   71.78  228.23 ^ clk_trunk_upper_left_repeater_1/Y (BUFx24_ASAP7_75t_L)
+
+At FF the same net left 87.3 ps at ``clk_trunk_upper_left_repeater_1/A`` and 72 to
+73 ps at the feeds of the warp, phase and velocity gates. The builder moved the
+gates too, by 27 to 40 um, though not next to its own first buffer. The velocity
+unit's gate ended 38.5 um from its feed and took a ``BUFx4`` for a far clock pin
+(``ofe_far_clk_0``). Its branch came to 494.9 ps. The balancing then put five
+``BUFx4`` at the head of every ungated quarter, which were 145 to 152 ps early, and
+three at the head of three gated branches. The SRAM leaf buffers hang below those
+delay buffers. In the worst SRAM path ``u_flowbuf.u_macro/clk`` was clocked at
+515.8 ps at launch against 411.1 ps at the capturing warp register, and
+``u_warp.fetch_high_x[6]`` failed by 78.8 ps.
+The outputs were launched 16 ps after the mean arrival that their budgets count from
+(``m_axis_tdata[2]``, -51.8 ps). The worst path, ``product_even[59]`` at -232 ps, is
+not the tree's doing: the stock tree has it at -226.3 ps before its repair.
+
+The transitions rose at TT and FF because most pins over 40 ps sit at the end of
+long wires. A wire's share of the transition does not shrink at the fast corner,
+so such pins stay over at every corner. The transition pass did not catch them for
+two reasons:
+
+* It skips trunk buffers and buffers driven by a gate once they are at the largest
+  size, and it does not count them. A pass with nothing sized up or split is
+  therefore not a pass with nothing over the target.
+* It stops after twelve passes. On run 10 it was still sizing in the last one (seven
+  buffers), and a clone made in pass 11 (``clkbuf_2_0_0_..._u_even_tree.clk_split_11``)
+  left its parent ``BUFx16f`` driving 128 um, which no later pass checked. That
+  parent's loads are the worst clock pins in the report (95.3 ps at SS, 91.2 ps at
+  FF).
+
+Changes
+~~~~~~~
+
+Both changes are in ``flow/post_cts.tcl``, ahead of the SRAM leaf buffers. The
+drawn structure stays as it was.
+
+* ``flow/clock_tree.tcl`` records the place of every cell that it adds, after
+  legalization. Once the builder has run, each trunk repeater goes back to its place.
+* Each clock gate goes beside the first buffer of its own tree, and the repeaters of
+  its feed are spread again evenly between the feed buffer and the gate. In a first
+  trial we put the gates back where the trunk had put them, but the ICGx1 then
+  drove up to 40 um, and the filter array's branch came 71 ps later (478.2 against
+  407.2 ps).
+
+After these changes the gates lie 19.6 to 57.0 um from their feeds, and the velocity
+gate needs no far-pin buffer. The branches before balancing are 340 ps for the
+ungated quarters and 377.5 to 414.2 ps for the gated ones. The balancing added two
+buffers to each ungated quarter and one to the warp unit's branch.
+
+Results
+~~~~~~~
+
+Both columns are on run 10's placement with the current flow, in which the hold
+repair may use the HB delay cells. Insertion delay and skew are for ``clk``. Pins
+over the limit count both clocks. Setup and hold are from the end of
+``4_2_cts_repair.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - attempt 3
+   * - insertion delay at SS, min / mean / max (ps)
+     - 379.0 / 402.4 / 447.7
+     - 373.6 / 401.0 / 455.5
+   * - skew at SS (ps)
+     - 68.7
+     - 81.9
+   * - insertion delay at FF, min / mean / max (ps)
+     - 213.7 / 231.8 / 261.2
+     - 237.2 / 258.3 / 297.0
+   * - skew at FF (ps)
+     - 47.5
+     - 59.8
+   * - clock pins over 40 ps, SS / TT / FF
+     - 563 / 102 / 55
+     - 269 / 172 / 119
+   * - worst clock pin transition at SS (ps)
+     - 108.9
+     - 95.3
+   * - filter array's gate to its registers at SS (ps)
+     - 264.6
+     - 237.3
+   * - setup before the setup repair (ps, endpoints)
+     - -226.3, 72
+     - -230.1, 55
+   * - setup WNS after the repair (ps)
+     - +0.20
+     - +1.36
+   * - hold WNS after the repair (ps)
+     - +15.00
+     - +15.00
+   * - hold buffers and delay cells
+     - 2,067
+     - 1,312
+   * - utilization after the tree
+     - 64.38%
+     - 63.48%
+   * - tree stage, repair session (s)
+     - 121, 134
+     - 385, 167
+
+Attempt 3 meets setup after the repair, needs 755 fewer hold cells and leaves 0.9%
+more of the L core free. Its mean insertion delay at SS equals the stock tree's,
+and it has half the pins over 40 ps at SS. It is still not better overall. Its skew
+is 13 ps larger at SS and 12 ps larger at FF, and more pins are over the limit at TT
+and FF. The branch means now lie within 21 ps of each other (393.7 to 414.5 ps). The
+skew comes from inside the builder's trees, where the filter array, the phase unit
+and the upper-left quarter each spread over 66 to 69 ps, against 37, 49 and 62 ps on
+the stock tree.
+
+What is left
+~~~~~~~~~~~~
+
+* The pins over 40 ps at TT and FF are almost all on the builder's upper-level nets,
+  which span 82 to 166 um (``clkbuf_1_0__f_u_warp.gated_clk``, a ``BUFx12`` with
+  11 leaf buffers over 166 um, gives 58 to 72 ps at FF). The transition pass leaves
+  them, for the reasons given above.
+* The upper-left trunk still reads 48.5 ps at FF at its four loads over 60 um,
+  because three of them are the ``BUFx24`` inputs of gate feeds at the far end.
+* The per-pass upsizing of single buffers undoes the builder's balance inside a
+  branch. That is the most likely source of the larger skew, but we have not checked
+  it.
+
+Not checked
+~~~~~~~~~~~
+
+* Routing, extraction and the clock-layer report. All figures use the placement
+  estimate.
+* The sign-off and the scan-shift simulation on attempt 3's database.
+* Attempt 3 on run 8's placement, where attempt 2's repair failed.
+* Slacks in a session of the report's own loading are not the repair session's.
+  At SS it read setup -10.95 ps on attempt 3 and -18.74 ps on the stock tree, and
+  hold +25.89 against -6.16 ps. We did not find the cause.
+* Why the transition pass reads fewer misses than the report, beyond the two reasons
+  above.
+
 Commands
 --------
 
@@ -230,7 +388,10 @@ Databases: ``build/h8/a2t1.odb`` (attempt 2's first trial, run 7),
 (a copy of run 8's tree stage, before its repair), and attempt 1's
 ``build/h3/tree6.odb``. Run 7's stock figures are from run 7's ``4_1_cts.odb``, and
 run 8's repaired stock figures from run 8's ``4_2_cts_repair.log``. The trials ran the
-flow of commit 3f7fd45 with attempt 2's changes.
+flow of commit 3f7fd45 with attempt 2's changes. Attempt 3 ran on a copy of run 10's placement
+(``build/h13``) through the flow's ``cts`` file rule with ``OFE_CLOCK_TREE=designed``,
+on the flow of commit 087607e with attempt 3's changes (the commit of this section),
+three threads; its stock column is the same rule without the variable.
 
 Not checked
 -----------
