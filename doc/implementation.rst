@@ -22,6 +22,12 @@ Synthesis
   more cells and 10% more area.
 * Flops map to ``DFFHQN`` (``DFFHQx4`` is barred), which ``flow/scan_swap.tcl`` swaps
   for ``SDFH`` scan flops after the floorplan.
+* Yosys's coarse script runs without ``opt_mem_widen`` and ``memory_dff``
+  (``flow/synth.tcl``), so that every register keeps its RTL name: ``memory_dff``
+  moved each read port's address register into the memory, and ``memory_map`` then
+  rebuilt it as unnamed copies, one for each read port, which sign-off's RTL
+  comparison could not pair (``runs/2026-12-22-rtl-diagnosis.rst``). Left out in run 9
+  and again from run 11 on.
 
 Synthesis of run 7 gave 95,613 cells and 11,648 um2 of standard cells.
 
@@ -194,6 +200,15 @@ Clock tree
   beside registers. ``flow/post_cts.tcl`` feeds each gate through a buffer of its own
   from the net one level up, so that its input net carries no register and the
   global router keeps it on the clock layers.
+* Where an SRAM clock pin lies more than 30 um from its leaf buffer, ``flow/post_cts.tcl``
+  adds a ``BUFx12`` beside the pin: release run 8R's ``u_bank2`` pin, 66 um from its
+  ``BUFx16f``, reached 116.2 ps at SS against the 70 ps data transition limit.
+* A register or clock-gate clock pin more than 35 um from the cell that drives its
+  clock net gets a ``BUFx4`` of its own beside it (pins of one net within 15 um share
+  one). The builder had hung ``u_warp.vertical_lane[1]`` in run 9 straight on a
+  ``BUFx12`` 54 um away whose other loads were leaf buffers, and its clock pin reached
+  47.5 ps at TT against 40 ps. Run 11's tree got three such buffers, that flop's
+  among them.
 * The specification's tree (a strong buffer at the pin, a root at the L's inner
   corner and three trunks with their own drivers) is not built. The stock builder's
   H-tree is used instead, and its trunk nets are routed on M6 and M7.
@@ -268,6 +283,13 @@ Timing repair
   count from the mean clock arrival, and repairs setup and hold at SS and FF
   (``CORNERS = slow fast``) with a 15 ps hold margin. The stock step's repair is
   skipped.
+
+* The hold repair after the tree may use the delay cells ``HB1xp67`` to ``HB4xp67``
+  (``flow/cts_repair.tcl``), which the platform's ``*xp*`` pattern bars with the small
+  gates. They are freed after the transition repair, for the timing repair alone. On
+  run 10's placement the hold repair met the same 15 ps margin with 2,067 cells
+  against 3,559 buffers, and the utilization after the tree fell from 64.57% to
+  64.38% of the L core, with the same setup and hold slacks at the end of the step.
 
 In run 7 the tree left 18 endpoints failing setup, which the repair met (WNS +0.95
 ps with placement parasitics). Hold repair inserted 8,712 buffers (3% of the area),
@@ -445,5 +467,19 @@ slack guard. The stage as it now stands adds that guard: a net whose driver has
 less than 50 ps of setup slack stays closed. On run 8R this left 16 pins over at SS
 (3 at TT, 2 at FF) with setup at +3.2 ps and hold at +8.2 ps, on ``electrical``,
 ``slack`` and ``clocks``, and its whole sign-off ended SIGNOFF OPEN on the same two
-items as the routed database. ``make signoff`` still signs off the routed database,
-because release 1.0 was built that way; the ECO stage joins it in a later run.
+items as the routed database. Release 1.0 signed off the routed database, as it was built.
+
+From run 11 on, ``make signoff`` runs the ECO stage on the routed database and signs
+off its variant (``build/flow/results/asap7/ofe/eco``); the stage is a file rule on
+the routed database and its scripts. Attempt 4's guarded nets keep their wires and
+get no buffer, so the stage now sizes their drivers instead: each takes the next
+larger cell of its function and threshold voltage, up to three steps, until no pin
+of the net is above 63 ps. A larger driver is faster on that net, so the path
+through it keeps its slack. On run 8R's database, five nets were guarded; one driver
+(``wire17812``, ``BUFx6f`` to ``BUFx12``) took three steps, which took its net from
+80.1 ps to 73.9 ps in the session's estimate (its wire dominates); the other four
+were under 63 ps by then, and the
+session's setup rose from 19.5 to 20.4 ps. In run 11 the stage repaired 176 of the
+178 nets above 63 ps; four nets stayed closed, three of them with drivers that have
+no larger cell (two ``AOI211x1`` on filter-multiplier nets at 112.5 and 135.5 ps),
+and sign-off found 19 pins over at SS (``runs/2026-12-22-run11.rst``).

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is the block as ``make signoff`` builds it from a clean checkout. The
-release run, run 8R (``runs/2026-12-22-release-run.rst``), built it from commit
-a2da154 with ``NUM_CORES=12`` in 1 hour 50 minutes. Later commits change only
-documents, the text of the pending list, the recorded figures and the ECO stage,
-which ``make signoff`` does not run. It is **not signed off**:
+Release 1.0 is the block that ``make signoff`` built from a clean checkout of
+commit a2da154: the release run, run 8R (``runs/2026-12-22-release-run.rst``), with
+``NUM_CORES=12`` in 1 hour 50 minutes. To rebuild it, check out a2da154; main has
+since changed synthesis, the tree, the hold repair and ``make signoff``, which now
+signs off the ECO stage's variant (run 11, ``runs/2026-12-22-run11.rst``, is not a
+release: it misses hold by 1.0 ps at FF). Release 1.0 is **not signed off**:
 sign-off ends SIGNOFF OPEN with two items on the pending list, ``signoff run
 --release`` ends SIGNOFF FAIL on the same two, and the project's clock-layer report
 fails. Every open item is in ``signoff/pending`` with its figure and reason.
@@ -13,8 +14,8 @@ fails. Every open item is in ``signoff/pending`` with its figure and reason.
 Hand-off
 --------
 
-``make signoff`` writes the views under ``build/flow/views`` from the routed
-database. The integration notes describe each of them, the corner and mode it is
+``make signoff`` of commit a2da154 writes the views under ``build/flow/views`` from
+the routed database. The integration notes describe each of them, the corner and mode it is
 for, and how it was read back.
 
 * ``ofe.gds``, the layout, with the SRAMs as the kit's empty abstract cells;

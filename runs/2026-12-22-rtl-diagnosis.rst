@@ -121,6 +121,15 @@ whose scan flops' next state is written             (400 s)
 ``(!D * !SE) + (SE * !SI)``
 ==================================================  ===========================
 
+Run 11 (``2026-12-22-run11.rst``, the same synthesis) shows the figures of the
+placement stages on its routed and repaired database: 7 outputs, 7,545 registers
+and 31 macro inputs different, 122 RTL registers unpaired. The same diagnostic on
+that database, the corners read from the copy with the two-term function, passed
+every item in 364 s::
+
+    PASS  rtl          6 of 6 items passed, 364 s
+        note: compared only with scan_en = 0
+
 The third variant changes nothing in the database or the RTL, and nothing in the
 libraries but the written form of one function: the kit writes the scan flop's next
 state as ``(!D * !SE) + (!D * !SI) + (SE * !SI)``, whose middle term is the consensus

@@ -198,3 +198,33 @@ area from the stage's report.
      - 0 router; deck passes
      - 15,000
      - ``2026-12-22-release-run.rst``
+   * - run 10, ``memory_dff`` out and the clock pin buffers, stopped after global routing
+     - a1d9eda
+     - global routing
+     - +0.06 (global-route estimate after repair)
+     - 0
+     - +15.0 (flow's estimate)
+     - 0
+     - not run
+     -
+     - ``2026-12-22-run11.rst``
+   * - designed tree attempt 3 on run 10's placement
+     - 932beba
+     - tree and its repair
+     - +1.36 (placement estimate)
+     - 0
+     - +15.0 (flow's estimate)
+     - not run
+     - not run
+     -
+     - ``2026-12-22-clock-tree-trials.rst``
+   * - run 11, ``make signoff`` from a clean checkout, ECO attempt 5 signed off
+     - 087607e
+     - GDS; ECO variant; sign-off, ``--release``, own checks, views
+     - +14.1 (extracted, func SS)
+     - 0
+     - -1.0 (FF, one endpoint)
+     - 0
+     - 0 router; deck passes
+     - 14,947
+     - ``2026-12-22-run11.rst``
