@@ -35,7 +35,7 @@ Figures of the release run
 --------------------------
 
 Sign-off of the routed database, from ``build/signoff/ofe/report.json`` of that run
-(``runs/signoff.csv`` holds the recorded figures):
+(``runs/signoff.csv`` of commit 3b1f39e holds its recorded figures; later runs write theirs there):
 
 =================================  ==========================================
 figure                             release run
