@@ -97,9 +97,9 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
 - M8 supply straps, after three grids;
 - utilization after routing, 65.3% against 65%, after three attempts.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 9aab09f with
-an empty HOME in 8 minutes 54 seconds, with the machine otherwise idle, and on
-85c635f in 13 minutes 58 seconds beside run 9's sign-off.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit e28da3c with
+an empty HOME in 10 minutes 12 seconds, beside a detailed route of 10 threads; on
+9aab09f it took 8 minutes 54 seconds with the machine otherwise idle.
 
 ## Using the repository
 
