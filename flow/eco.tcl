@@ -188,6 +188,7 @@ proc eco_larger {inst} {
   return $best
 }
 set upsized 0
+set unsizable {}
 dict for {net slew} $guarded {
   set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
   if {[llength $driver] != 1} {
@@ -199,6 +200,9 @@ dict for {net slew} $guarded {
     set larger [eco_larger $inst]
     if {$larger eq ""} {
       puts "eco: [get_full_name $inst] ([get_name [get_lib_cells -of_objects $inst]]) has no larger cell for $net"
+      if {$step == 0} {
+        lappend unsizable $net
+      }
       break
     }
     set from [get_name [get_lib_cells -of_objects $inst]]
@@ -208,6 +212,42 @@ dict for {net slew} $guarded {
   }
 }
 puts "eco: $upsized size steps on the drivers of guarded nets"
+
+# GUARDED NETS: A BUFFER AT THE DRIVER
+# A guarded net still above the mark whose driver has no larger cell at all gets one strong buffer beside its
+# driver, if the driver has more than 10 ps of setup slack: the weak gate then drives a short net, and the buffer
+# the long wire.
+set eco_buffer_slack [sta::time_sta_ui 10e-12]
+set driver_buffers 0
+foreach net $unsizable {
+  set slew [dict get $guarded $net]
+  if {[eco_net_slew $net] <= $eco_near} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  set slack [get_property $driver slack_max]
+  if {$slack eq "INF" || $slack <= $eco_buffer_slack} {
+    puts "eco: guarded $net stays as it is (driver slack [format %.1f $slack])"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net] -location [list $x $y] \
+    -buffer_name ofe_eco_drive_$driver_buffers -net_name ofe_eco_drive_${driver_buffers}_net
+  puts "eco: guarded $net ([format %.1f $slew], driver slack [format %.1f $slack]) gets a BUFx6f beside [$inst getName]"
+  incr driver_buffers
+}
+puts "eco: $driver_buffers guarded nets buffered at their drivers"
+
+# HOLD
+# The session reads the flow's extraction at both corners, and sign-off's own extraction at FF read hold 13 ps
+# worse on run 11 (scan_in[2] to u_array.u_coef_port.stage_hold[49]/SI: +11.8 ps worst here, -1.0 ps there). Hold
+# is repaired here to a 14 ps margin, with the delay cells allowed.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 14 -verbose
+eco_slack "after the hold repair"
 eco_slack "after the driver sizes"
 
 # LEGALIZATION

@@ -236,3 +236,58 @@ at -495.3 ps, because the nets that ``insert_buffer`` creates have no parasitics
 the new transitions nor the slack can be judged before routing; the step was not
 routed and is not in the stage. Attempt 5's result on a whole run is run 11's
 (``2026-12-22-run11.rst``).
+
+Attempt 6: buffers at unsizable drivers and a hold repair (run 11's database)
+-----------------------------------------------------------------------------
+
+Run 11 signed off attempt 5's variant with 19 pins over at SS, four of them on two
+filter-multiplier nets whose ``AOI211x1`` drivers have no larger cell, and with hold
+at -1.02 ps at FF on ``scan_in[2]`` to ``u_array.u_coef_port.stage_hold[49]/SI``.
+Attempt 6 (the stage in the commit of this section) adds two steps after the
+driver sizes:
+
+* a guarded net still above 63 ps whose driver has no larger cell at all gets one
+  ``BUFx6f`` beside its driver, if the driver has more than 10 ps of setup slack;
+* ``repair_timing -hold`` to a 14 ps margin with the delay cells allowed, since the
+  session's worst hold (+10.8 ps with the flow's extraction) was 12 ps above what
+  sign-off's own extraction gave at FF.
+
+It ran as ``make eco`` (twelve threads for the route) on a copy of run 11's routed
+database (work folder ``/var/cache/ofe-e6``, not part of any ``make signoff``)::
+
+    eco: guarded u_array.u_filter_array.g_pair.g_even_multiplier[22].product_next[19] (135.5, driver slack 40.4) gets a BUFx6f beside _169578_
+    eco: 3 guarded nets buffered at their drivers
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: after the hold repair: setup 12.0 ps, hold 14.0 ps
+    eco: 228 new, resized or moved cells; wires of 497 nets cleared
+    eco_route: attempt 1 routed
+
+The route took 17 min 36 s at a peak of 31.9 GB. Sign-off ``--only
+electrical,slack,clocks,equiv,drc,lvs,ir`` on the variant::
+
+    PASS  equiv        6 of 6 items passed, 70 s
+    PASS  lvs          7 of 7 items passed, 190 s
+    OPEN  electrical   11 of 13 items passed, 256 s
+        fail slew/func/SS: 15 pins over; worst clkbuf_leaf_9_u_phase.gated_clk/A 0.07803 ns (at most 0.07), clkbuf_leaf_49_u_phase.gated_clk/A 0.07708 ns (at most 0.07)
+    PASS  slack        36 of 36 items passed, 257 s
+    PASS  clocks       16 of 16 items passed, 518 s
+    PASS  drc          3 of 3 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 524 s
+
+==========================  ==================  ==================
+figure                      run 11 (attempt 5)  attempt 6
+==========================  ==================  ==================
+pins over 70 ps, SS         19                  15
+pins over 70 ps, TT / FF    4 / 2               0 / 0
+setup, func SS              +14.1 ps            +15.2 ps
+hold, worst                 -1.0 ps (FF)        +2.9 ps (FF)
+utilization                 65.3%               65.3% (65.34)
+==========================  ==================  ==================
+
+Every data pin now meets the limit. The 15 pins left are the inputs of leaf clock
+buffers on one net of ``u_phase``'s tree, ``clknet_4_4_0_u_phase.gated_clk``, whose
+``BUFx12`` stands at (63, 137) um and drives 16 leaf buffers spread from (3, 97)
+to (41, 130) um; no repair step touches clock nets. The layout is
+``2026-12-23-eco-attempt6.png``. The whole sign-off was not run on this variant,
+and ``make signoff`` has not run the stage in this form from a clean checkout.
