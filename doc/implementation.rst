@@ -482,4 +482,10 @@ were under 63 ps by then, and the
 session's setup rose from 19.5 to 20.4 ps. In run 11 the stage repaired 176 of the
 178 nets above 63 ps; four nets stayed closed, three of them with drivers that have
 no larger cell (two ``AOI211x1`` on filter-multiplier nets at 112.5 and 135.5 ps),
-and sign-off found 19 pins over at SS (``runs/2026-12-22-run11.rst``).
+and sign-off found 19 pins over at SS (``runs/2026-12-22-run11.rst``). Attempt 6
+adds two steps: a ``BUFx6f`` beside each guarded driver that has no larger cell
+(if it has over 10 ps of slack), and a hold repair to a 14 ps margin with the delay
+cells allowed, because sign-off's own extraction at FF read hold 12 ps below the
+session's on run 11. On a copy of run 11's database this met every data pin and
+hold (+2.9 ps at FF), and left 15 inputs of leaf clock buffers on one net of
+``u_phase``'s tree over the limit.
