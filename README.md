@@ -16,8 +16,8 @@ The picture is run 11 after routing and the ECO stage (built from commit 087607e
 record `runs/2026-12-22-run11.rst`), coloured by unit, with combinational cells
 attributed to the unit whose registers they feed.
 
-**Not signed off.** Run 11 is `make signoff` from a clean checkout of commit 087607e
-(the flow of this branch, with the ECO stage's variant signed off). Its sign-off ends
+**Not signed off.** Run 11 is `make signoff` from a clean checkout of commit 087607e,
+which signs off the ECO stage's variant of the routed database. Its sign-off ends
 SIGNOFF FAIL: 25 checks pass, among them setup at every corner, clocks, IR drop,
 DRC, LVS, equivalence to the synthesized netlist, the gate-level bench and the
 mutants; hold misses by 1.0 ps at FF on one scan input (`slack`), and data
@@ -28,8 +28,8 @@ documents, the pending text, the designed-tree option, which the default flow do
 not use, and the ECO stage (attempt 6), which on a copy of run 11's routed database
 met hold (+2.9 ps at FF) and every data pin, and left 15 inputs of leaf clock buffers
 on one net of `u_phase`'s tree over 70 ps (`runs/2026-12-22-eco-trials.rst`,
-sign-off run on the checks it changes only). Release 1.0 (`doc/release.rst`), built by run 8R from commit a2da154,
-stays the block's hand-off: it meets hold, and its sign-off ends SIGNOFF OPEN on
+sign-off run on the checks it changes only). Release 1.0 (`doc/release.rst`),
+built by run 8R from commit a2da154, stays the block's hand-off: it meets hold, and its sign-off ends SIGNOFF OPEN on
 data transitions and the RTL comparison. The figures below come from run 11 unless
 a row names another run.
 
