@@ -488,4 +488,7 @@ adds two steps: a ``BUFx6f`` beside each guarded driver that has no larger cell
 cells allowed, because sign-off's own extraction at FF read hold 12 ps below the
 session's on run 11. On a copy of run 11's database this met every data pin and
 hold (+2.9 ps at FF), and left 15 inputs of leaf clock buffers on one net of
-``u_phase``'s tree over the limit.
+``u_phase``'s tree over the limit. Attempt 7 also upsizes a clock tree buffer, up to
+three steps, where a pin of its net is above 63 ps (``BUFx12`` to ``BUFx24`` on that
+net), ahead of the hold repair. On the same copy, every transition item then passed
+at every corner, with setup +13.2 ps and hold +2.7 ps.

@@ -241,6 +241,41 @@ foreach net $unsizable {
 }
 puts "eco: $driver_buffers guarded nets buffered at their drivers"
 
+# CLOCK NET DRIVERS
+# No repair step touches clock nets. A buffer of the tree whose net has a pin above the 63 ps mark takes the next
+# larger buffer, up to three steps (run 11: a BUFx12 of u_phase's tree drove 16 leaf buffers spread over 60 um,
+# 70.5 to 78.0 ps at their inputs). A larger driver makes its subtree slightly earlier; hold is repaired below.
+set clock_steps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq "" || [eco_net_slew $name] <= $eco_near} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  if {![string match BUF* [get_name [get_lib_cells -of_objects $inst]]]} {
+    continue
+  }
+  for {set step 0} {$step < 3 && [eco_net_slew $name] > $eco_near} {incr step} {
+    set larger [eco_larger $inst]
+    if {$larger eq ""} {
+      break
+    }
+    set from [get_name [get_lib_cells -of_objects $inst]]
+    replace_cell $inst $larger
+    incr clock_steps
+    puts "eco: clock [get_full_name $inst] $from -> $larger for $name ([format %.1f [eco_net_slew $name]] after)"
+  }
+}
+puts "eco: $clock_steps size steps on clock net drivers"
+
 # HOLD
 # The session reads the flow's extraction at both corners, and sign-off's own extraction at FF read hold 13 ps
 # worse on run 11 (scan_in[2] to u_array.u_coef_port.stage_hold[49]/SI: +11.8 ps worst here, -1.0 ps there). Hold

@@ -291,3 +291,54 @@ buffers on one net of ``u_phase``'s tree, ``clknet_4_4_0_u_phase.gated_clk``, wh
 to (41, 130) um; no repair step touches clock nets. The layout is
 ``2026-12-23-eco-attempt6.png``. The whole sign-off was not run on this variant,
 and ``make signoff`` has not run the stage in this form from a clean checkout.
+
+Attempt 7: the clock nets' drivers (run 11's database)
+------------------------------------------------------
+
+Attempt 6 left 15 pins over, all inputs of leaf clock buffers on
+``clknet_4_4_0_u_phase.gated_clk``. Attempt 7 (the stage in the commit of this
+section) adds one step ahead of the hold repair: a buffer of the clock tree whose
+net has a pin above 63 ps takes the next larger buffer, up to three steps. A larger
+driver makes its subtree slightly earlier, which the hold repair after it covers.
+On a copy of run 11's routed database (work folder ``/var/cache/ofe-e7``)::
+
+    eco: clock clkbuf_4_4_0_u_phase.gated_clk BUFx12_ASAP7_75t_L -> BUFx12f_ASAP7_75t_L for clknet_4_4_0_u_phase.gated_clk (75.9 after)
+    eco: clock clkbuf_4_4_0_u_phase.gated_clk BUFx12f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L for clknet_4_4_0_u_phase.gated_clk (70.6 after)
+    eco: clock clkbuf_4_4_0_u_phase.gated_clk BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L for clknet_4_4_0_u_phase.gated_clk (67.3 after)
+    eco: clock clkbuf_2_1__f_hclk BUFx8_ASAP7_75t_L -> BUFx10_ASAP7_75t_L for clknet_2_1__leaf_hclk (61.3 after)
+    eco: 4 size steps on clock net drivers
+    eco: 230 new, resized or moved cells; wires of 501 nets cleared
+    eco_route: attempt 1 routed
+
+The route took 14 min 47 s at a peak of 32.5 GB. Sign-off ``--only
+electrical,slack,clocks,equiv,drc,lvs,ir`` on the variant::
+
+    PASS  equiv        6 of 6 items passed, 67 s
+    PASS  lvs          7 of 7 items passed, 166 s
+    FAIL  electrical   13 of 14 items passed, 253 s
+        fail pending/*: nothing fails under the pending row ofe:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 254 s
+    PASS  drc          3 of 3 items passed, 455 s
+    PASS  ir           2 of 2 items passed, 485 s
+    PASS  clocks       16 of 16 items passed, 491 s
+
+Every transition and capacitance item passes at every corner in both modes (worst
+``wire1912/A`` at 67.1 ps at SS, ``clkbuf_leaf_10_u_phase.gated_clk/A`` at 63.3 ps
+at TT). The one failing item is the pending row's own, since nothing under it
+fails any more.
+
+==========================  ==================  ==================  ==================
+figure                      run 11 (attempt 5)  attempt 6           attempt 7
+==========================  ==================  ==================  ==================
+pins over 70 ps, SS         19                  15                  0
+pins over 70 ps, TT / FF    4 / 2               0 / 0               0 / 0
+setup, func SS              +14.1 ps            +15.2 ps            +13.2 ps
+hold, worst (FF)            -1.0 ps             +2.9 ps             +2.7 ps
+clock skew (sign-off)       47.3 ps             47.3 ps             47.3 ps
+utilization                 65.3%               65.3%               65.3%
+==========================  ==================  ==================  ==================
+
+The layout is ``2026-12-23-eco-attempt7.png``. Not run on this variant: the rest of
+the sign-off (RTL comparison, bench, mutants, gate-level simulation and the others),
+the project's own checks and the views. No ``make signoff`` from a clean checkout
+has run the stage in this form; the pending row stays until one does.

@@ -25,10 +25,11 @@ transitions and the RTL comparison are open on their `signoff/pending` rows. The
 RTL comparison's row is a tool fault: its verdict on one netlist changes with the
 written form of the scan flop's function (below). Later commits change
 documents, the pending text, the designed-tree option, which the default flow does
-not use, and the ECO stage (attempt 6), which on a copy of run 11's routed database
-met hold (+2.9 ps at FF) and every data pin, and left 15 inputs of leaf clock buffers
-on one net of `u_phase`'s tree over 70 ps (`runs/2026-12-22-eco-trials.rst`,
-sign-off run on the checks it changes only). Release 1.0 (`doc/release.rst`),
+not use, and the ECO stage (attempts 6 and 7). On a copy of run 11's routed database
+attempt 7 passed `electrical` at every corner (worst 67.1 ps), `slack` (setup
++13.2 ps, hold +2.7 ps at FF), `clocks`, DRC, LVS, IR and `equiv`; the rest of the
+sign-off was not run on it, and no `make signoff` from a clean checkout has run it
+(`runs/2026-12-22-eco-trials.rst`). Release 1.0 (`doc/release.rst`),
 built by run 8R from commit a2da154, stays the block's hand-off: it meets hold, and its sign-off ends SIGNOFF OPEN on
 data transitions and the RTL comparison. The figures below come from run 11 unless
 a row names another run.
@@ -82,14 +83,15 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
 - hold at FF in run 11, -1.0 ps on one scan input (`scan_in[2]` to
   `u_array.u_coef_port.stage_hold[49]`), which the ECO session, reading the flow's
   extraction, saw with hold to spare. No pending row: the ECO stage now repairs hold
-  to 14 ps, which met it on a copy of run 11's database (+2.9 ps), but no `make
-  signoff` from a clean checkout has run that stage yet;
+  to 14 ps, which met it on a copy of run 11's database (+2.7 ps with attempt 7),
+  but no `make signoff` from a clean checkout has run that stage yet;
 - data transitions: 19 pins at SS in run 11 (release run: 32). Four lie on two
   filter-multiplier nets whose `AOI211x1` drivers have no larger cell and too little
   slack for the ECO stage's guard, fifteen on the inputs of `u_phase`'s leaf clock
-  buffers, which no repair step touches. ECO attempt 6 cleared the four on a copy of
-  run 11's database; the fifteen remain (`runs/2026-12-22-run11.rst`,
-  `runs/2026-12-22-eco-trials.rst`);
+  buffers, which no repair step touched. ECO attempt 6 cleared the four, and
+  attempt 7, which upsizes the clock tree's drivers of such nets, the fifteen, on a
+  copy of run 11's database; the row stays until a clean-checkout run confirms it
+  (`runs/2026-12-22-run11.rst`, `runs/2026-12-22-eco-trials.rst`);
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
   `tool:`): on run 11's database it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
