@@ -228,3 +228,13 @@ area from the stage's report.
      - 0 router; deck passes
      - 14,947
      - ``2026-12-22-run11.rst``
+   * - ECO attempts 6 and 7 on a copy of run 11's routed database
+     - 6766088, ed33975
+     - ECO variant; sign-off ``--only electrical,slack,clocks,equiv,drc,lvs,ir``
+     - +15.2 and +13.2 (extracted, func SS)
+     - 0
+     - +2.9 and +2.7 (FF)
+     - 0
+     - 0 router; deck passes
+     -
+     - ``2026-12-22-eco-trials.rst``
