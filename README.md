@@ -75,9 +75,10 @@ RTL at 49 multipliers (frozen at 86c06ab; commit 29d60de added only counters tha
 the assertions after a settled reset), the testbench and its vectors, the grade
 script, the constraints by mode, the flow to GDS with the designed L floorplan, the
 power grid derived in the implementation notes, the port buffers, the chain order,
-the ECO stage as a scripted step of `make signoff`, the hand-off views (`make views`, part of `make
-signoff`, each read back), the integration notes (`doc/integration.rst`), release 1.0 (`doc/release.rst`), and the
-project's own checks, each shown to fail on bad inputs.
+the ECO stage as a scripted step of `make signoff`, the hand-off views (`make
+views`, part of `make signoff`, each read back), the integration notes
+(`doc/integration.rst`), release 1.0 (`doc/release.rst`), and the project's own
+checks, each shown to fail on bad inputs.
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
 - hold at FF in run 11, -1.0 ps on one scan input (`scan_in[2]` to
@@ -100,10 +101,18 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   in: it evaluates the next state of every scan flop in the graded libraries and
   fails unless each is a scan multiplexer. Sign-off's `equiv` (final against
   synthesized) and the gate-level bench pass;
-- the clock tree as the specification draws it (three attempts, the stock tree
-  kept), and the clock-layer rule at the pins (two attempts);
+- the clock tree as the specification draws it, after three attempts: the best,
+  attempt 3, met setup with fewer hold cells on run 10's placement but had 81.9 ps
+  of skew at SS against the stock tree's 68.7 ps, because the builder's own trees
+  below the trunks spread more, so the stock tree is kept
+  (`runs/2026-12-22-clock-tree-trials.rst`);
+- the clock-layer rule at the pins, after two attempts: 92.5% of the trunk wire on
+  M6 and M7 in run 11, the rest in pin landings that the detailed router makes
+  below M6;
 - M8 supply straps, after three grids;
-- utilization after routing, 65.3% against 65%, after three attempts.
+- utilization after routing, after three attempts: best 65.3% (run 11) against
+  65%; the repair after global routing at its 10% transition margin adds about
+  3,200 buffers (0.9 point).
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit e28da3c with
 an empty HOME in 10 minutes 12 seconds, beside a detailed route of 10 threads; on
