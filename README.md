@@ -114,9 +114,10 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   65%; the repair after global routing at its 10% transition margin adds about
   3,200 buffers (0.9 point).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit e28da3c with
-an empty HOME in 10 minutes 12 seconds, beside a detailed route of 10 threads; on
-9aab09f it took 8 minutes 54 seconds with the machine otherwise idle.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 47e636c with
+an empty HOME in 9 minutes 42 seconds, with the machine otherwise idle; later
+commits change only this README. The figures in the tables come from run 11
+(commit 087607e) and the ECO attempts named beside them.
 
 ## Using the repository
 
