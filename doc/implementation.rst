@@ -206,7 +206,7 @@ Clock tree
 * A register or clock-gate clock pin more than 35 um from the cell that drives its
   clock net gets a ``BUFx4`` of its own beside it (pins of one net within 15 um share
   one). The builder had hung ``u_warp.vertical_lane[1]`` in run 9 straight on a
-  ``BUFx12`` 54 um away whose other loads were leaf buffers, and its clock pin reached
+  ``BUFx12`` 64 um away whose other loads were leaf buffers, and its clock pin reached
   47.5 ps at TT against 40 ps. Run 11's tree got three such buffers, that flop's
   among them.
 * The specification's tree (a strong buffer at the pin, a root at the L's inner

@@ -290,7 +290,7 @@ while {$removed > 0} {
 
 # FAR REGISTER CLOCK PINS
 # The tree builder can hang a register straight on an upper-level buffer: in run 9, u_warp.vertical_lane[1] sat
-# 54 um from the BUFx12 whose other loads were five leaf buffers beside it, and its clock pin reached 47.5 ps at TT
+# 64 um from the BUFx12 whose other loads were five leaf buffers beside it, and its clock pin reached 47.5 ps at TT
 # against the 40 ps clock transition limit. A register or clock-gate clock pin more than 35 um from its driver
 # gets a BUFx4 of its own beside it; pins of one net within 15 um of each other share one.
 set far_master [$db findMaster BUFx4_ASAP7_75t_L]

@@ -116,7 +116,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 47e636c with
 an empty HOME in 9 minutes 42 seconds, with the machine otherwise idle; later
-commits change only this README. The figures in the tables come from run 11
+commits change only this README, the implementation notes and one comment in the
+tree script. The figures in the tables come from run 11
 (commit 087607e) and the ECO attempts named beside them.
 
 ## Using the repository
