@@ -238,3 +238,13 @@ area from the stage's report.
      - 0 router; deck passes
      -
      - ``2026-12-22-eco-trials.rst``
+   * - clock-layer attempt 3, trunk nets routed alone on run 11's globally routed database
+     - 087607e (database), ``scripts/trials/trunk_preroute.tcl``
+     - detailed routing of the 199 trunk nets only
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router (trunk nets only)
+     -
+     - ``2026-12-23-clock-layers-attempt3.rst``

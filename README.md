@@ -106,9 +106,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   of skew at SS against the stock tree's 68.7 ps, because the builder's own trees
   below the trunks spread more, so the stock tree is kept
   (`runs/2026-12-22-clock-tree-trials.rst`);
-- the clock-layer rule at the pins, after two attempts: 92.5% of the trunk wire on
-  M6 and M7 in run 11, the rest in pin landings that the detailed router makes
-  below M6;
+- the clock-layer rule at the pins, after three attempts: 92.5% of the trunk wire on
+  M6 and M7 in run 11 (1,148 problems), the rest in pin landings and M5 jogs that
+  the detailed router makes below M6; routing the trunk nets alone, with no other
+  signal wire, left 1,131 problems, so congestion is not the cause
+  (`runs/2026-12-23-clock-layers-attempt3.rst`);
 - M8 supply straps, after three grids;
 - utilization after routing, after three attempts: best 65.3% (run 11) against
   65%; the repair after global routing at its 10% transition margin adds about
