@@ -282,3 +282,35 @@ findings from run 7's reports. None of them went through an independent reading.
      - medium
      - Synthesis keeps one word per register and names flops after their bits.
      - Run 8's sign-off (``rtl``).
+   * - I7
+     - Yosys's ``memory_dff`` rebuilt the eight SRAM read-address registers without
+       their RTL names, and the release run's RTL comparison reported 96 of 103
+       outputs different.
+     - medium
+     - Synthesis leaves ``memory_dff`` out (implementation notes, Synthesis).
+     - Run 9 (0 outputs different) and runs 11 and 12 (``rtl``, whose remaining
+       misses are the tool fault on its pending row).
+   * - I8
+     - Clock pins far from their drivers: an SRAM clock pin 66 um from its leaf
+       buffer at 116.2 ps (release run 8R), two register clock pins at 47.5 ps at
+       TT (run 9).
+     - medium
+     - After the tree, a ``BUFx12`` beside each SRAM clock pin more than 30 um from
+       its leaf buffer, and a ``BUFx4`` beside each register or clock-gate clock pin
+       more than 35 um from its driver.
+     - Runs 11 and 12 (``clocks``, ``electrical``).
+   * - I9
+     - Hold repair after the tree took 3,559 buffers on run 10's placement.
+     - low
+     - The hold repair after the tree and the ECO stage's hold repair may use the
+       delay cells ``HB1xp67`` to ``HB4xp67``.
+     - Run 11 (2,067 cells on the same flow) and run 12.
+   * - I10
+     - After the ECO stage of run 11, 19 pins stayed over 70 ps at SS: nets whose
+       drivers have no larger cell, and upper-level clock nets that no repair
+       touches; hold missed by 1.0 ps at FF.
+     - medium
+     - The ECO stage puts a ``BUFx6f`` beside a guarded driver that has no larger
+       cell, upsizes clock tree buffers whose nets have a pin above 63 ps, and
+       repairs hold to a 14 ps margin (implementation notes, ECO stage).
+     - Run 12 (``electrical``, ``slack``).

@@ -131,7 +131,14 @@ set_dont_touch [get_nets *]
 foreach net [dict keys $targets] {
   unset_dont_touch [get_nets $net]
 }
+# The session judges the nets that repair_design creates with no wire at all (EST-0027: no estimated parasitics,
+# wire load models, of which the kit has none), so it takes the smallest buffer that drives the pins alone: in run
+# 12, 79 of its 80 buffers were BUFx2, and one of them, driving four NOR2 inputs, reached 75.4 ps at SS after
+# routing in both the flow's extraction and sign-off's. The repair's buffers are therefore BUFx4 or larger.
+set eco_small_buffers [get_lib_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL}]
+set_dont_use $eco_small_buffers
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use $eco_small_buffers
 unset_dont_touch [get_nets *]
 eco_slack "after the transition repair"
 
