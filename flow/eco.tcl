@@ -127,34 +127,6 @@ puts "eco: [dict size $targets] nets with a pin above [format %.1f $eco_near] ps
 dict for {net slew} $targets {
   puts "eco: target $net [format %.1f $slew]"
 }
-# DELAY-CELL DRIVERS
-# A target net driven by one of the tree stage's hold delay cells (HB1xp67 to HB4xp67, the weakest drivers in the
-# library, with no larger cell that keeps their delay) gets a BUFx6f beside the delay cell, and the buffer drives the
-# routed wire; the net then leaves the repair. In run 12's second pass, repair_design put the first BUFx4f of its
-# chain 10 um from two HB4xp67 drivers, whose nets then reached 76.9 and 75.9 ps at SS after routing: the session
-# judges the nets that it changes with no wire (EST-0027), so it saw no miss there.
-set delay_buffers 0
-foreach net [dict keys $targets] {
-  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
-  if {![regexp {^HB[0-9]xp67_} $master]} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net] -location [list $x $y] \
-    -buffer_name ofe_eco_delay_drive_$delay_buffers -net_name ofe_eco_delay_drive_${delay_buffers}_net
-  puts "eco: target $net ([format %.1f [dict get $targets $net]]) gets a BUFx6f beside its $master [$inst getName]"
-  dict unset targets $net
-  incr delay_buffers
-}
-puts "eco: $delay_buffers target nets buffered at their delay-cell drivers"
-
 set_dont_touch [get_nets *]
 foreach net [dict keys $targets] {
   unset_dont_touch [get_nets $net]
