@@ -492,3 +492,18 @@ hold (+2.9 ps at FF), and left 15 inputs of leaf clock buffers on one net of
 three steps, where a pin of its net is above 63 ps (``BUFx12`` to ``BUFx24`` on that
 net), ahead of the hold repair. On the same copy, every transition item then passed
 at every corner, with setup +13.2 ps and hold +2.7 ps.
+
+Run 12 (``runs/2026-12-23-run12.rst``) signed off attempt 7 from a clean checkout:
+hold met (+2.0 ps at FF), and five pins stayed over the limit at SS (75.4 ps), all
+on one net that the stage's repair had created with a ``BUFx2``. The session runs
+``repair_design`` with no estimated parasitics (EST-0027), so it judges every net
+that it creates with no wire and picks the smallest buffer that drives the pins
+alone; the flow's extraction of the ECO variant reads the same 75.41 ps as
+sign-off. Attempt 8, the stage as it now stands, keeps ``BUFx2`` and ``BUFx3`` out of
+the repair: 4 pins over at SS (76.9 ps), on two nets of the tree stage's
+``HB4xp67`` hold delay cells whose first repair buffer stands 10 um away. Attempt 9
+put a ``BUFx6f`` beside each of the 12 delay-cell drivers among the targets, and the
+delay cells' own outputs into those inputs went over (10 pins, 75.8 ps); it is
+reverted. Estimating the placement parasitics in the session after reading the
+extracted ones stops the next resizer command with EST-0104 (inconsistent
+parasitics state), so the session cannot mix the two.

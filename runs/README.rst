@@ -248,3 +248,33 @@ area from the stage's report.
      - 0 router (trunk nets only)
      -
      - ``2026-12-23-clock-layers-attempt3.rst``
+   * - run 12, ``make signoff`` from a clean checkout, ECO attempt 7 (pass 12a)
+     - 39f9fcb
+     - GDS; ECO variant; sign-off, ``--release``, own checks, views
+     - +11.4 (extracted, func SS)
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router; deck passes
+     - 14,949
+     - ``2026-12-23-run12.rst``
+   * - run 12, ECO stage and sign-off again, attempt 8 (pass 12b, the flow's stage)
+     - 71b0243
+     - ECO variant; sign-off, own checks, views
+     - +11.8 (extracted, func SS)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router; deck passes
+     - 14,959
+     - ``2026-12-23-run12.rst``
+   * - run 12, ECO stage and sign-off again, attempt 9 (pass 12c, reverted)
+     - b27b144
+     - ECO variant; sign-off, own checks, views
+     - +11.6 (extracted, func SS)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router; deck passes
+     - 14,954
+     - ``2026-12-23-run12.rst``
