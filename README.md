@@ -10,54 +10,53 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-22-run11.png)
+![routed layout](runs/2026-12-23-run12.png)
 
-The picture is run 11 after routing and the ECO stage (built from commit 087607e;
-record `runs/2026-12-22-run11.rst`), coloured by unit, with combinational cells
-attributed to the unit whose registers they feed.
+The picture is run 12's routed database before the ECO stage (built from commit
+39f9fcb; record `runs/2026-12-23-run12.rst`), coloured by unit, with combinational
+cells attributed to the unit whose registers they feed.
 
-**Not signed off.** Run 11 is `make signoff` from a clean checkout of commit 087607e,
-which signs off the ECO stage's variant of the routed database. Its sign-off ends
-SIGNOFF FAIL: 25 checks pass, among them setup at every corner, clocks, IR drop,
-DRC, LVS, equivalence to the synthesized netlist, the gate-level bench and the
-mutants; hold misses by 1.0 ps at FF on one scan input (`slack`), and data
-transitions and the RTL comparison are open on their `signoff/pending` rows. The
-RTL comparison's row is a tool fault: its verdict on one netlist changes with the
-written form of the scan flop's function (below). Later commits change
-documents, the pending text, the designed-tree option, which the default flow does
-not use, and the ECO stage (attempts 6 and 7). On a copy of run 11's routed database
-attempt 7 passed `electrical` at every corner (worst 67.1 ps), `slack` (setup
-+13.2 ps, hold +2.7 ps at FF), `clocks`, DRC, LVS, IR and `equiv`; the rest of the
-sign-off was not run on it, and no `make signoff` from a clean checkout has run it
-(`runs/2026-12-22-eco-trials.rst`). Release 1.0 (`doc/release.rst`),
-built by run 8R from commit a2da154, stays the block's hand-off: it meets hold, and its sign-off ends SIGNOFF OPEN on
-data transitions and the RTL comparison. The figures below come from run 11 unless
-a row names another run.
+**Not signed off.** Run 12 is `make signoff` from a clean checkout of commit 39f9fcb
+(pass 12a); its ECO stage was then changed twice and `make signoff` run again in the
+same clone, which redid only the ECO stage and what follows (passes 12b at 71b0243
+and 12c at b27b144). Pass 12b, whose ECO stage (attempt 8) is the flow's, ends
+SIGNOFF FAIL: 26 checks pass, among them setup and hold at every corner (+11.8 ps,
++2.1 ps), clocks, IR drop, DRC, LVS, equivalence to the synthesized netlist, the
+gate-level bench and the mutants; data transitions miss on 4 pins at SS (worst
+76.9 ps, on nets that the ECO stage's own repair changed), and the RTL comparison is
+open on its `signoff/pending` row, a tool fault: its verdict on one netlist changes
+with the written form of the scan flop's function (below). The electrical row is in
+`signoff/pending` again since that run, so the same database would now end SIGNOFF
+OPEN; no sign-off has run with it. Attempt 9 (pass 12c) made it 10 pins and is
+reverted. Release 1.0 (`doc/release.rst`), built by run 8R from commit a2da154,
+stays the block's hand-off: its sign-off ends SIGNOFF OPEN on data transitions and
+the RTL comparison. The figures below come from pass 12b unless a row names another
+run.
 
 ## Targets and measured results
 
-| target | limit | run 11 (087607e) | release 1.0, run 8R (a2da154) |
+| target | limit | run 12, pass 12b (71b0243) | release 1.0, run 8R (a2da154) |
 |---|---|---|---|
 | throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +14.1 ps (func), extracted | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | -1.0 ps at FF on one scan input (fail); +2.6 ps at TT, +9.1 ps at SS | +8.7 ps worst (FF) |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.8 ps (func), extracted | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +2.1 ps worst (FF), met at every corner (run 11: -1.0 ps at FF) | +8.7 ps worst (FF) |
 | AHB-Lite clock | 2.5 ns | met (within the setup figure above) | met |
-| max transition, clock | 40 ps at register clock pins | 30.0 ps worst (TT) | 26.9 ps (TT) |
-| max transition, data | 70 ps | 19 pins over at SS (open): 4 on two filter-multiplier nets, worst 135.5 ps, and 15 inputs of `u_phase` leaf clock buffers up to 78.0 ps | 32 pins over, worst the SRAM clock pin `u_bank2.u_macro/clk` at 116.2 ps |
-| static IR drop | <= 2% per rail | VDD 0.69%, VSS 1.24% | VDD 0.78%, VSS 0.94% |
+| max transition, clock | 40 ps at register clock pins | pass at every corner (sign-off `clocks`; run 11: 30.0 ps worst, TT) | 26.9 ps (TT) |
+| max transition, data | 70 ps | 4 pins over at SS, none at TT or FF (open): two nets of hold delay cells that the ECO repair buffered, worst 76.9 ps (run 11: 19 pins, 135.5 ps) | 32 pins over, worst the SRAM clock pin `u_bank2.u_macro/clk` at 116.2 ps |
+| static IR drop | <= 2% per rail | pass (sign-off `ir`; run 11: VDD 0.69%, VSS 1.24%) | VDD 0.78%, VSS 0.94% |
 | DRC, LVS | clean | pass (the deck on the windows that sign-off draws) | pass |
 | RTL against the final netlist | pass | 7 outputs, 7,545 registers and 31 macro inputs reported different (open, tool fault); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 92.5% of 10,375 um on M6 and M7; 1,148 problems (open) | 92.7% of 9,461 um; 1,140 problems |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,156 problems on 201 trunk nets (open; run 11: 1,148, 92.5% of 10,375 um on M6 and M7) | 92.7% of 9,461 um; 1,140 problems |
 | clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder; three designed-tree attempts recorded (open, `runs/2026-12-22-clock-tree-trials.rst`) | stock tree builder |
-| SLVT share | <= 25% of cells | 2.9% of logic cells | 2.7% |
-| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.3% of the L core after routing against the check's 65% (open) | 65.3% |
+| SLVT share | <= 25% of cells | 2.9% of logic cells (floorplan check) | 2.7% |
+| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.4% of the L core after routing against the check's 65% (open; 12a 65.3%) | 65.3% |
 | cells | <= 100,000 | 94,739 at synthesis (the plan's 50,000 replaced, specification, Size) | 95,348 |
-| bench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass (26/30, 19/20, 100% of lines) | pass |
+| bench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass (sign-off `bench`, `mutants`, `coverage`; run 11: 26/30, 19/20, 100% of lines) | pass |
 | scan shift through every chain | all eight | all eight pass on the routed netlist | all eight pass |
 | no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass |
 
-Clock figures of run 11 (extracted by sign-off, read by `scripts/clock_report.tcl`
+Clock figures of run 11, not taken again for run 12 (extracted by sign-off, read by `scripts/clock_report.tcl`
 on the ECO variant): `clk` insertion 341.3 to 396.3 ps with 55.0 ps of skew at SS
 (release run: 322.3 to 412.7 ps, 90.5 ps) and 202.1 to 237.3 ps with 35.3 ps at FF;
 `hclk` 25.9 ps of skew at SS and 18.8 ps at FF (release run: 6.2 and 5.0 ps).
@@ -81,20 +80,16 @@ views`, part of `make signoff`, each read back), the integration notes
 checks, each shown to fail on bad inputs.
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
-- hold at FF in run 11, -1.0 ps on one scan input (`scan_in[2]` to
-  `u_array.u_coef_port.stage_hold[49]`), which the ECO session, reading the flow's
-  extraction, saw with hold to spare. No pending row: the ECO stage now repairs hold
-  to 14 ps, which met it on a copy of run 11's database (+2.7 ps with attempt 7),
-  but no `make signoff` from a clean checkout has run that stage yet;
-- data transitions: 19 pins at SS in run 11 (release run: 32). Four lie on two
-  filter-multiplier nets whose `AOI211x1` drivers have no larger cell and too little
-  slack for the ECO stage's guard, fifteen on the inputs of `u_phase`'s leaf clock
-  buffers, which no repair step touched. ECO attempt 6 cleared the four, and
-  attempt 7, which upsizes the clock tree's drivers of such nets, the fifteen, on a
-  copy of run 11's database; the row stays until a clean-checkout run confirms it
-  (`runs/2026-12-22-run11.rst`, `runs/2026-12-22-eco-trials.rst`);
+- data transitions, after nine ECO attempts: 4 pins at SS in pass 12b (worst
+  76.9 ps), none at TT or FF (run 11: 19; release run: 32). Every miss left in run
+  12 lies on a net that the ECO stage's own repair created or changed, which its
+  session judges with no wire (EST-0027); the flow's extraction of the ECO variant
+  reads the same figures as sign-off, so a second round of the stage after its own
+  reroute is the next step, not tried yet (`runs/2026-12-23-run12.rst`,
+  `runs/2026-12-22-eco-trials.rst`). Hold, missed by 1.0 ps in run 11, is met in
+  run 12 (+2.0 and +2.1 ps at FF);
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
-  `tool:`): on run 11's database it reports 7 outputs and 7,545 registers different
+  `tool:`): on run 11's and run 12's databases it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
   written without its redundant consensus term, which leaves its value unchanged in
   all eight rows (`runs/2026-12-22-rtl-diagnosis.rst`). `make scan-function` stands
@@ -110,10 +105,10 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   M6 and M7 in run 11 (1,148 problems), the rest in pin landings and M5 jogs that
   the detailed router makes below M6; routing the trunk nets alone, with no other
   signal wire, left 1,131 problems, so congestion is not the cause
-  (`runs/2026-12-23-clock-layers-attempt3.rst`);
+  (`runs/2026-12-23-clock-layers-attempt3.rst`); run 12: 1,156 problems;
 - M8 supply straps, after three grids;
-- utilization after routing, after three attempts: best 65.3% (run 11) against
-  65%; the repair after global routing at its 10% transition margin adds about
+- utilization after routing, after three attempts: best 65.3% (run 11 and pass
+  12a; 65.4% in 12b, whose repair adds larger buffers) against 65%; the repair after global routing at its 10% transition margin adds about
   3,200 buffers (0.9 point).
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 47e636c with
