@@ -127,6 +127,28 @@ puts "eco: [dict size $targets] nets with a pin above [format %.1f $eco_near] ps
 dict for {net slew} $targets {
   puts "eco: target $net [format %.1f $slew]"
 }
+# DELAY-CELL DRIVERS
+# A target net driven by one of the tree stage's hold delay cells (HB1xp67 to HB4xp67) stays as routed while it is
+# within the limit itself: in run 12 the repair's first buffer on two such nets stood 10 um from the delay cell,
+# which then drove that wire at 76.9 ps (the session judges the nets it changes with no wire, EST-0027), and a BUFx6f
+# beside the delay cell loaded it to 75.8 ps (attempt 9). Untouched, their extracted transitions were 63.1 to 69.3 ps.
+set eco_limit [sta::time_sta_ui 70e-12]
+set delay_kept 0
+foreach net [dict keys $targets] {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
+  if {![regexp {^HB[0-9]xp67_} $master] || [dict get $targets $net] > $eco_limit} {
+    continue
+  }
+  puts "eco: target $net ([format %.1f [dict get $targets $net]]) stays as routed, driven by $master"
+  dict unset targets $net
+  incr delay_kept
+}
+puts "eco: $delay_kept target nets of delay cells within the limit stay as routed"
+
 set_dont_touch [get_nets *]
 foreach net [dict keys $targets] {
   unset_dont_touch [get_nets $net]
