@@ -499,7 +499,7 @@ on one net that the stage's repair had created with a ``BUFx2``. The session run
 ``repair_design`` with no estimated parasitics (EST-0027), so it judges every net
 that it creates with no wire and picks the smallest buffer that drives the pins
 alone; the flow's extraction of the ECO variant reads the same 75.41 ps as
-sign-off. Attempt 8, the stage as it now stands, keeps ``BUFx2`` and ``BUFx3`` out of
+sign-off. Attempt 8 keeps ``BUFx2`` and ``BUFx3`` out of
 the repair: 4 pins over at SS (76.9 ps), on two nets of the tree stage's
 ``HB4xp67`` hold delay cells whose first repair buffer stands 10 um away. Attempt 9
 put a ``BUFx6f`` beside each of the 12 delay-cell drivers among the targets, and the
@@ -507,3 +507,10 @@ delay cells' own outputs into those inputs went over (10 pins, 75.8 ps); it is
 reverted. Estimating the placement parasitics in the session after reading the
 extracted ones stops the next resizer command with EST-0104 (inconsistent
 parasitics state), so the session cannot mix the two.
+
+Attempt 10, the stage as it now stands, leaves a target net as routed when its
+driver is one of the tree stage's hold delay cells (``HB1xp67`` to ``HB4xp67``) and
+its transition is within the limit itself: 12 of run 12's 179 targets, at 63.1 to
+69.3 ps. In pass 12d of run 12 every transition item then passed at every corner,
+with setup +11.4 ps and hold +2.1 ps, and the sign-off ended SIGNOFF OPEN on the RTL
+comparison alone.

@@ -1,4 +1,4 @@
-Run 12: make signoff from a clean checkout with ECO attempt 7, then attempts 8 and 9
+Run 12: make signoff from a clean checkout with ECO attempt 7, then attempts 8 to 10
 =====================================================================================
 
 Run 12 is ``make signoff`` from a fresh clone of commit 39f9fcb with an empty
@@ -18,10 +18,13 @@ pass   commit     ECO stage                                    sign-off
 12a    39f9fcb    attempt 7                                    SIGNOFF FAIL: electrical
 12b    71b0243    attempt 8: repair buffers BUFx4 or larger    SIGNOFF FAIL: electrical
 12c    b27b144    attempt 9: BUFx6f beside HB delay drivers    SIGNOFF FAIL: electrical
+12d    2b96e2b    attempt 10: delay-cell nets within 70 ps     SIGNOFF OPEN: rtl only
+                  stay as routed
 =====  =========  ===========================================  ==========================
 
-Attempt 9 is reverted (commit c303290); the flow's ECO stage is attempt 8, and the
-figures of the README come from pass 12b.
+Attempt 9 is reverted (commit c303290). Attempt 10, on top of attempt 8, is the
+flow's ECO stage, and the figures of the README come from pass 12d. The electrical
+pending row was taken out in the commit of attempt 10, ahead of pass 12d.
 
 Flow
 ----
@@ -89,10 +92,25 @@ What the misses come from
   75.8 ps): an HB4xp67 at SS does not drive a BUFx6f input within the limit, and 10
   pins are over. Attempt 9 is reverted.
 
-Not tried: judging the nets that the stage changes after its own reroute and
-extraction, and repairing those again in a second round.
+* **12d.** Attempt 10 leaves the 12 delay-cell target nets as routed, since each
+  was within the limit itself (63.1 to 69.3 ps in the flow's extraction); every
+  transition item passes at every corner::
 
-Project checks (12b; 12c gave the same)
+    PASS  electrical   13 of 13 items passed, 374 s
+    PASS  slack        36 of 36 items passed, 379 s
+    OPEN  rtl          3 of 6 items passed, 1318 s
+    SIGNOFF OPEN ofe (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Setup +11.4 ps, hold +2.1 ps, cell area 14,952.7 um2, 89.90 mW, 600,975 um of
+  wire. The ECO stage changed 222 cells (77 buffers in 51 nets, 128 resized, 10 hold
+  buffers). No ``--release`` sign-off ran beside it.
+
+Not tried: judging the nets that the stage changes after its own reroute and
+extraction, and repairing those again in a second round; attempt 10 leaves nets of
+63 to 70 ps of delay cells as they are, so their margin to the limit is under 1 ps
+at worst (69.3 ps).
+
+Project checks (12b; 12c and 12d gave the same)
 ---------------------------------------
 
 * floorplan check: every item passes but ``utilization`` (65.4% of the L core,

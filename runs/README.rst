@@ -258,7 +258,7 @@ area from the stage's report.
      - 0 router; deck passes
      - 14,949
      - ``2026-12-23-run12.rst``
-   * - run 12, ECO stage and sign-off again, attempt 8 (pass 12b, the flow's stage)
+   * - run 12, ECO stage and sign-off again, attempt 8 (pass 12b)
      - 71b0243
      - ECO variant; sign-off, own checks, views
      - +11.8 (extracted, func SS)
@@ -277,4 +277,14 @@ area from the stage's report.
      - 0
      - 0 router; deck passes
      - 14,954
+     - ``2026-12-23-run12.rst``
+   * - run 12, ECO stage and sign-off again, attempt 10 (pass 12d, the flow's stage)
+     - 2b96e2b
+     - ECO variant; sign-off (SIGNOFF OPEN, rtl), own checks, views
+     - +11.4 (extracted, func SS)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router; deck passes
+     - 14,953
      - ``2026-12-23-run12.rst``

@@ -16,33 +16,32 @@ The picture is run 12's routed database before the ECO stage (built from commit
 39f9fcb; record `runs/2026-12-23-run12.rst`), coloured by unit, with combinational
 cells attributed to the unit whose registers they feed.
 
-**Not signed off.** Run 12 is `make signoff` from a clean checkout of commit 39f9fcb
-(pass 12a); its ECO stage was then changed twice and `make signoff` run again in the
-same clone, which redid only the ECO stage and what follows (passes 12b at 71b0243
-and 12c at b27b144). Pass 12b, whose ECO stage (attempt 8) is the flow's, ends
-SIGNOFF FAIL: 26 checks pass, among them setup and hold at every corner (+11.8 ps,
-+2.1 ps), clocks, IR drop, DRC, LVS, equivalence to the synthesized netlist, the
-gate-level bench and the mutants; data transitions miss on 4 pins at SS (worst
-76.9 ps, on nets that the ECO stage's own repair changed), and the RTL comparison is
-open on its `signoff/pending` row, a tool fault: its verdict on one netlist changes
-with the written form of the scan flop's function (below). The electrical row is in
-`signoff/pending` again since that run, so the same database would now end SIGNOFF
-OPEN; no sign-off has run with it. Attempt 9 (pass 12c) made it 10 pins and is
-reverted. Release 1.0 (`doc/release.rst`), built by run 8R from commit a2da154,
-stays the block's hand-off: its sign-off ends SIGNOFF OPEN on data transitions and
-the RTL comparison. The figures below come from pass 12b unless a row names another
-run.
+**SIGNOFF OPEN, not signed off.** Run 12 is `make signoff` from a clean checkout of
+commit 39f9fcb (pass 12a); its ECO stage was then changed three times and `make
+signoff` run again in the same clone each time, which redid only the ECO stage and
+what follows (passes 12b, 12c and 12d; `runs/2026-12-23-run12.rst`). Pass 12d, at
+commit 2b96e2b, whose ECO stage (attempt 10) is the flow's, ends SIGNOFF OPEN: every
+check passes, among them data transitions, setup and hold at every corner
+(+11.4 ps, +2.1 ps), clocks, IR drop, DRC, LVS, equivalence to the synthesized
+netlist, the gate-level bench and the mutants, except the RTL comparison, which is
+open on its `signoff/pending` row as a fault of the sign-off command: its verdict on
+one netlist changes with the written form of the scan flop's function (below). The
+project's own checks: the floorplan check passes with two OPEN rows, the clock-layer
+report fails (pending), the scan and reset checks pass and the views read back.
+Release 1.0 (`doc/release.rst`), built by run 8R from commit a2da154, is still the
+block's released hand-off; run 12d has not been released. The figures below come
+from pass 12d unless a row names another run.
 
 ## Targets and measured results
 
-| target | limit | run 12, pass 12b (71b0243) | release 1.0, run 8R (a2da154) |
+| target | limit | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
 |---|---|---|---|
 | throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.8 ps (func), extracted | +21.2 ps |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.4 ps (func), extracted | +21.2 ps |
 | hold at SS, TT and FF | >= 0 | +2.1 ps worst (FF), met at every corner (run 11: -1.0 ps at FF) | +8.7 ps worst (FF) |
 | AHB-Lite clock | 2.5 ns | met (within the setup figure above) | met |
 | max transition, clock | 40 ps at register clock pins | pass at every corner (sign-off `clocks`; run 11: 30.0 ps worst, TT) | 26.9 ps (TT) |
-| max transition, data | 70 ps | 4 pins over at SS, none at TT or FF (open): two nets of hold delay cells that the ECO repair buffered, worst 76.9 ps (run 11: 19 pins, 135.5 ps) | 32 pins over, worst the SRAM clock pin `u_bank2.u_macro/clk` at 116.2 ps |
+| max transition, data | 70 ps | met at every corner (sign-off `electrical`; pass 12b: 4 pins at SS, 76.9 ps; run 11: 19 pins) | 32 pins over, worst the SRAM clock pin `u_bank2.u_macro/clk` at 116.2 ps |
 | static IR drop | <= 2% per rail | pass (sign-off `ir`; run 11: VDD 0.69%, VSS 1.24%) | VDD 0.78%, VSS 0.94% |
 | DRC, LVS | clean | pass (the deck on the windows that sign-off draws) | pass |
 | RTL against the final netlist | pass | 7 outputs, 7,545 registers and 31 macro inputs reported different (open, tool fault); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
@@ -79,15 +78,10 @@ views`, part of `make signoff`, each read back), the integration notes
 (`doc/integration.rst`), release 1.0 (`doc/release.rst`), and the project's own
 checks, each shown to fail on bad inputs.
 
+Closed since run 11: hold (met at every corner in run 12) and data transitions (met
+at every corner in pass 12d, after ten ECO attempts; `runs/2026-12-23-run12.rst`).
+
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
-- data transitions, after nine ECO attempts: 4 pins at SS in pass 12b (worst
-  76.9 ps), none at TT or FF (run 11: 19; release run: 32). Every miss left in run
-  12 lies on a net that the ECO stage's own repair created or changed, which its
-  session judges with no wire (EST-0027); the flow's extraction of the ECO variant
-  reads the same figures as sign-off, so a second round of the stage after its own
-  reroute is the next step, not tried yet (`runs/2026-12-23-run12.rst`,
-  `runs/2026-12-22-eco-trials.rst`). Hold, missed by 1.0 ps in run 11, is met in
-  run 12 (+2.0 and +2.1 ps at FF);
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
   `tool:`): on run 11's and run 12's databases it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
@@ -111,11 +105,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   12a; 65.4% in 12b, whose repair adds larger buffers) against 65%; the repair after global routing at its 10% transition margin adds about
   3,200 buffers (0.9 point).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 47e636c with
-an empty HOME in 9 minutes 42 seconds, with the machine otherwise idle; later
-commits change only this README, the implementation notes and one comment in the
-tree script. The figures in the tables come from run 11
-(commit 087607e) and the ECO attempts named beside them.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit c303290 with
+an empty HOME in 13 minutes, beside an ECO pass; later commits change the ECO stage
+(attempt 10, which CI does not run), the pending list and documents. The figures in
+the tables come from run 12, pass 12d (flow of commit 39f9fcb, ECO stage of commit
+2b96e2b), unless a row names another run.
 
 ## Using the repository
 
