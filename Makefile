@@ -161,6 +161,37 @@ test-clock-layers: layout-cases
 test-check-floorplan-routed: layout-cases
 	$(PYTHON) tests/test_check_floorplan.py --only pin --only shapes $(LAYOUT_CASES)/trunk/$(LAYOUT_ODB)
 
+# CLOCK TRANSITIONS
+.PHONY: clock-slew test-clock-slew
+
+# The signed database and its sign-off parasitics by default, one session per corner. The target fails unless
+# every corner's session exits cleanly with its PASS line.
+clock-slew: CHECK_ODB = $(ECO_OUT)/6_final.odb
+CLOCK_SLEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_SLEW_REPORT ?= $(REPORTS)/clock_slew.txt
+clock-slew:
+	mkdir -p $(dir $(CLOCK_SLEW_REPORT))
+	rm -f $(CLOCK_SLEW_REPORT)
+	status=0; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner GRADE_DIR=$(GRADE_DIR) CHECK_ODB=$(CHECK_ODB) CLOCK_SLEW_SPEF_DIR=$(CLOCK_SLEW_SPEF_DIR) \
+	    timeout 3600 $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl 2>&1 | \
+	    tee -a $(CLOCK_SLEW_REPORT) || status=1; \
+	done; \
+	failed=$$(for corner in SS TT FF; do \
+	  grep -q "^clock_slew: $$corner PASS " $(CLOCK_SLEW_REPORT) || echo -n " $$corner"; done); \
+	if [ -n "$$failed" ] || [ $$status -ne 0 ]; then \
+	  echo "clock_slew: FAIL (corners not passed:$${failed:- none, but a session exited with an error})" | \
+	    tee -a $(CLOCK_SLEW_REPORT); \
+	  exit 1; \
+	fi; \
+	echo "clock_slew: PASS at SS, TT and FF" | tee -a $(CLOCK_SLEW_REPORT)
+
+# The routed gcd case with parasitics extracted from it passes; edited copies and broken inputs must fail.
+test-clock-slew: layout-cases grade
+	$(PYTHON) tests/test_clock_slew.py $(LAYOUT_CASES)/trunk/$(LAYOUT_ODB) $(LAYOUT_CASES)/spef --extract \
+	  --grade $(GRADE_DIR) --work $(LAYOUT_CASES)/slew 2>&1 | tee $(LAYOUT_CASES)/test_clock_slew.txt
+
 # SCAN SHIFT AND RESET UNKNOWNS
 .PHONY: scan-shift test-scan-shift reset-unknowns test-reset-unknowns
 
@@ -190,27 +221,22 @@ scan-function: grade
 
 # SIGN-OFF
 # Rebuilds every result from synthesis to GDS, repairs the routed database by the ECO stage, then runs the
-# sign-off, the project's own checks and the hand-off views on the repaired database. Every check runs; the target
-# fails if any of them fails. On release run 8R's database the ECO stage's attempt 4 took the pins over the data
-# transition limit from 32 to 16 with setup and hold met (implementation notes, ECO stage), so it is part of the
-# sign-off build. SIGNOFF_FLAGS passes --record or --release to the sign-off.
+# sign-off, the project's own checks and the hand-off views on the repaired database (scripts/signoff.sh). Every
+# check runs; the target fails if any of them fails. On release run 8R's database the ECO stage's attempt 4 took
+# the pins over the data transition limit from 32 to 16 with setup and hold met (implementation notes, ECO stage),
+# so it is part of the sign-off build. SIGNOFF_FLAGS passes --record or --release to the sign-off.
 SIGNED = $(ECO_OUT)
 SIGNOFF_OUT ?= build/signoff/ofe
 SIGNOFF_FLAGS ?=
 # Cores for the sign-off run alone; the flow's stages keep NUM_CORES, at which their results repeat.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff
+# Make runs a recipe line that names $(MAKE) even under make -n, so the sequence of checks sits in a script and
+# its line must never name $(MAKE): make -n signoff then only prints.
 signoff: final
 	$(MAKE) --no-print-directory $(ECO_OUT)/6_final.odb
-	status=0; \
-	signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) -D work=$(SIGNED) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-layers CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SIGNED)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory reset-unknowns || status=1; \
-	$(MAKE) --no-print-directory scan-function || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(SIGNED) VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	exit $$status
+	SIGNED=$(SIGNED) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  scripts/signoff.sh
 
 # ECO
 # Transition repair on the routed database as a stage of its own: the result is flow variant eco, which the final

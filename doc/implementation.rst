@@ -514,3 +514,19 @@ its transition is within the limit itself: 12 of run 12's 179 targets, at 63.1 t
 69.3 ps. In pass 12d of run 12 every transition item then passed at every corner,
 with setup +11.4 ps and hold +2.1 ps, and the sign-off ended SIGNOFF OPEN on the RTL
 comparison alone.
+
+Sign-off build
+--------------
+
+``make signoff`` keeps its sequence of sign-off, own checks and hand-off views in
+``scripts/signoff.sh``. Make runs every recipe line that names ``$(MAKE)`` even
+under ``make -n``, and the earlier recipe was one such line, so a dry run started
+the sign-off. The recipe's line for the script does not name ``$(MAKE)``, so
+``make -n signoff`` prints the script's command and runs nothing. The ECO stage
+line still recurses under ``-n`` and prints that stage. In a clone with an empty
+``build/`` the dry run stops at the tree stage (no rule makes ``3_place.odb``) and
+exits 2. With empty placeholder results up to the routed database it prints the
+whole sequence and exits 0. Neither dry run started OpenROAD, Yosys or the
+sign-off, and neither created any file. Note that the flow's makefile, parsed
+by the ECO stage's recursive make, still runs Python and ``klayout -v`` to set
+its variables.

@@ -214,3 +214,209 @@ Known weaknesses
 * The router's patches are decoded from the wire encoding directly, because
   OpenDB's path iterator leaves them out.
 * The floorplan check's ``layers`` item still reads wires without their patches.
+
+Clock transition check
+----------------------
+
+The specification limits the transition on clock nets to 40 ps at SS, TT and FF.
+Sign-off's own clock check reads only the register clock pins, so we hold every pin
+of the clock network to the limit with ``scripts/check_clock_slew.tcl``. It runs in
+OpenROAD, one session per corner, because latencies and slews mix when several
+corners are loaded in one session. Each session reads the graded Liberty of its
+corner (``GRADE_DIR``), the database (``CHECK_ODB``), the functional constraints
+with propagated clocks, and the extracted parasitics ``SS.spef``, ``TT.spef`` or
+``FF.spef`` from ``CLOCK_SLEW_SPEF_DIR``.
+
+``make clock-slew`` runs the three sessions on the signed database
+(``$(ECO_OUT)/6_final.odb``) with the parasitics that sign-off extracts from it
+(``build/signoff/ofe/parasitics``), and writes one report to ``CLOCK_SLEW_REPORT``
+(``build/flow/reports/asap7/ofe/base/clock_slew.txt`` by default). Its last line
+reads ``clock_slew: PASS at SS, TT and FF`` only when every session exited cleanly
+and printed its own PASS line. Otherwise it names the corners that did not pass and
+the target exits non-zero. ``make signoff`` runs it beside the clock layer report
+and the scan checks.
+
+The clock network is walked down from each clock's port through buffers, inverters
+(``BUF``, ``INV``, ``CKINV``, ``HB``) and clock gates (``ICG``). Any other cell ends
+the tree. Every pin on a net that is reached counts: the port or the driver's
+output, the inputs of the tree's cells and the clock pins of the sinks. The
+transition of a pin is its worst one, rising or falling. Each net is put in the
+first class that fits, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - class
+     - net
+   * - pin net
+     - the net on the clock port, up to the first buffer
+   * - clock-gate output
+     - driven by a clock gate
+   * - SRAM pin
+     - reaches the clock pin of an SRAM macro
+   * - leaf
+     - reaches any other cell that ends the tree (registers and latches)
+   * - trunk
+     - feeds only buffers, inverters and clock gates
+
+A clock gate's output that also clocks registers is therefore a clock-gate output,
+and a net that feeds buffers and registers together is a leaf. Note that the clock
+layer report counts a net that feeds a clock gate as a trunk, so the two trunk
+counts differ.
+
+The report gives, for each corner and class, the nets, the pins counted, the pins
+over 40 ps and the worst pin with its transition, then the 20 worst pins over the
+limit. A session fails when:
+
+* a pin of the clock network is above 40 ps;
+* the graded libraries of the corner are missing, or its SPEF file is missing,
+  empty or written for another design;
+* ``read_spef`` stops or prints any warning or error (a net or pin of the file that
+  the database does not hold);
+* ``report_parasitic_annotation`` lists the driver of a clock net as unannotated or
+  partially annotated, or prints a line that the check cannot read;
+* a clock has no port as its source, or reaches no register or SRAM clock pin;
+* the constraints hold no clock, or a register, latch, clock gate or SRAM clock pin
+  of the database is not on the walked network;
+* OpenROAD stops on an error, crashes or runs for more than an hour.
+
+Run 12
+~~~~~~
+
+Run 12 (pass 12d, commit 2b96e2b) was read with its signed database
+``eco/6_final.odb``, the sign-off parasitics of that pass and its graded Liberty.
+The check fails at every corner. Every parasitic file annotates every clock net,
+``read_spef`` printed no warning, and every register clock pin lies on the network
+walked from ``clk`` (10,823 sinks) and ``hclk`` (445 sinks). Each corner counts
+15,761 pins on 1,589 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 10 50
+
+   * - class
+     - corner
+     - pins
+     - over
+     - worst (ps)
+     - worst pin
+   * - pin net
+     - SS / TT / FF
+     - 4
+     - 0 / 0 / 0
+     - 19.87 / 13.50 / 10.24
+     - ``ofe_clock_port_clk19179/A``
+   * - trunk
+     - SS / TT / FF
+     - 1,854
+     - 401 / 46 / 28
+     - 68.36 / 64.52 / 64.55
+     - ``clkbuf_leaf_9_u_phase.gated_clk/A``
+   * - clock-gate output
+     - SS / TT / FF
+     - 10
+     - 0 / 0 / 0
+     - 18.41 / 12.50 / 9.58
+     - ``clkbuf_0_u_phase.gated_clk/A``
+   * - leaf
+     - SS / TT / FF
+     - 13,877
+     - 3 / 3 / 0
+     - 49.20 / 41.74 / 38.86
+     - ``clkbuf_leaf_80_u_warp.gated_clk/A``
+   * - SRAM pin
+     - SS / TT / FF
+     - 16
+     - 1 / 1 / 1
+     - 47.56 / 42.66 / 40.22
+     - ``u_linebuf0.u_macro/clk``
+
+In all, 405 pins are over 40 ps at SS, 50 at TT and 29 at FF. At SS
+``scripts/clock_report.tcl`` counts 394 of them on the same inputs (357 on ``clk``,
+37 on ``hclk``, worst 68.4 ps at ``clkbuf_leaf_9_u_phase.gated_clk/A``), because it
+reads only the input pins. The other 11 are driver outputs. At SS 379 of the 405
+are inputs of leaf buffers, below ``u_array.u_filter_array.g_pair.u_even_tree.clk``
+(137), ``u_phase.gated_clk`` (80), ``u_velocity.gated_clk`` (56), ``clk_regs``
+(49), ``hclk`` (36), ``u_stream_out.gated_clk`` (13) and ``u_warp.gated_clk`` (8,
+three of them on leaf nets). The rest are the 11 driver outputs, 7 of the tree
+builder's dummy loads (``clkload*``), 5 SRAM leaf buffers, 2 ``ofe_far_clk``
+buffers and the clock pin of ``u_linebuf0.u_macro``. The three
+parasitic files of the pass are identical, since sign-off extracts with the single
+process corner of the platform's rules, so only the cells change between corners
+and the wire-dominated trunk pins stay near 64.5 ps at TT and FF. One session takes
+about 32 s and 1.5 GB at four threads.
+
+Test cases
+~~~~~~~~~~
+
+No database of the block passes the check, so ``make test-clock-slew``
+(``tests/test_clock_slew.py``) passes on the ``trunk`` gcd case of
+``make layout-cases``. Its SS, TT and FF parasitics are extracted from the routed
+case with OpenROAD's ``extract_parasitics`` and the platform's rules, and come out
+identical for the same reason as above. The test reads run 12's graded Liberty and
+the case's own constraints, runs ``make clock-slew`` on each input and expects the
+verdict in the table. A failing case must also print the ``FAIL`` line of its own
+cause. It passed 12 of 12 on 23 December 2026, in about three minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - input
+     - expected
+     - outcome
+   * - ``trunk`` with its own parasitics (worst 38.00 ps at SS on a leaf, 25.41 ps
+       at TT, 19.24 ps at FF, 49 pins on 6 nets)
+     - PASS
+     - PASS
+   * - the TT file missing
+     - FAIL
+     - FAIL, no readable parasitics for TT
+   * - an empty SS file
+     - FAIL
+     - FAIL, no readable parasitics for SS
+   * - the FF file cut off at 60% of its length
+     - FAIL
+     - FAIL, ``read_spef`` stopped (STA-1670)
+   * - the leaf buffer ``clkbuf_2_1__f_clk`` changed from BUFx4 to BUFx2
+     - FAIL
+     - FAIL, 12 pins over at SS (61.86 ps) and TT (40.18 ps), none at FF (29.40 ps)
+   * - the ``*D_NET`` of ``clknet_2_1__leaf_clk`` removed from every file
+     - FAIL
+     - FAIL, one clock net unannotated
+   * - one register's clock pin moved to a new net that no clock reaches
+     - FAIL
+     - FAIL, one register clock pin off the walked network
+   * - constraints without clocks
+     - FAIL
+     - FAIL, no clock network
+   * - an extra clock on the data port ``req_val``
+     - FAIL
+     - FAIL, the clock reaches no register
+   * - a generated clock on the first buffer's input
+     - FAIL
+     - FAIL, the clock has no port
+   * - graded Liberty without FF
+     - FAIL
+     - FAIL, no library at FF
+   * - a database file that does not exist
+     - FAIL
+     - FAIL, no corner passed
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* A SPEF file from another routing of the same netlist would read without warnings
+  and pass the annotation test. The check cannot tell it from the signed one. The
+  ``stock`` gcd case's file fails only because its netlist differs (28 warnings).
+* The gcd case has no clock gate, no SRAM and no driving cell on its clock port, so
+  the pin net, clock-gate output and SRAM pin classes were seen with real values
+  only on run 12's database, and no passing input covers them.
+* The passing case is 2 ps under the limit at SS, so a change of the graded
+  libraries or of the flow can turn it into a failing one.
+* Cell roles come from master names, as in the clock layer report. A clock buffer
+  outside those families ends the tree, and the coverage test fails if registers
+  lie below it.
+* The check reads ``constraints/ofe_func.sdc`` unless ``CHECK_SDC`` names another
+  file, not the SDC written beside the database.
