@@ -209,9 +209,62 @@ Clock tree
   ``BUFx12`` 64 um away whose other loads were leaf buffers, and its clock pin reached
   47.5 ps at TT against 40 ps. Run 11's tree got three such buffers, that flop's
   among them.
-* The specification's tree (a strong buffer at the pin, a root at the L's inner
-  corner and three trunks with their own drivers) is not built. The stock builder's
-  H-tree is used instead, and its trunk nets are routed on M6 and M7.
+* Of the specification's tree, the strong buffer at each clock pin is built (a
+  ``BUFx24``, below). The root at the L's inner corner and the three trunks with
+  their own drivers are not. The stock builder's H-tree is used instead, and its
+  trunk nets are routed on M6 and M7.
+
+Clock transitions
+~~~~~~~~~~~~~~~~~
+
+The specification limits the transition on every clock net to 40 ps. Run 12's
+signed database had 405 clock-network pins over it at SS (``make clock-slew``,
+worst 68.4 ps at ``clkbuf_leaf_9_u_phase.gated_clk/A``), 50 at TT and 29 at FF.
+Almost all of them are inputs of leaf buffers on the builder's last H-tree level,
+where one ``BUFx12`` drives 10 to 24 leaf buffers spread over 30 to 100 um. The
+builder sizes its nets against the graded Liberty's 70 ps, no repair step touches
+clock nets, and the ECO stage sized a clock buffer up only above 63 ps.
+
+We compared, for run 12, the transition of each clock net at the tree stage
+(``4_cts.odb``, placement estimate with clock wires on M5, SS) with sign-off's
+extraction of the signed database at SS. Of the 1,585 nets found in both with the
+same driver cell, 462 were estimated above 20 ps. Their extracted transition was on
+average 0.96 of the estimate, 1.04 at the 90th percentile and 1.20 at most. The
+tree stage therefore brings every clock net to 33 ps (40 ps divided by 1.2) at the
+placement estimate, in ``flow/post_cts.tcl``:
+
+* A ``BUFx24`` is placed beside each clock port (the specification's strong buffer
+  at the pin), so that the SoC's driver sees a short net.
+* A driver over 33 ps takes the next size (``BUFx4`` up to ``BUFx24``, ``ICGx1``
+  up to ``ICGx5`` for a clock gate) until its net is within the mark.
+* At the largest size, a driver that stands far from its loads moves halfway to
+  them, and a clock gate that drives only that buffer moves with it. The buffer at
+  a clock pin, the repeaters and a buffer that shares its gate with others do not
+  move. They get a ``BUFx24`` repeater halfway to their loads instead.
+* A driver at the largest size that stands among its loads is split. A clone on
+  the same input takes the far half of the loads, so that every sink keeps its
+  number of levels. Under a clock gate the clone stays beside the original.
+* The passes repeat until no net changes, with the design legalized between rounds
+  (at most three rounds of 20 passes), and any net left over the mark is listed.
+
+The timer updates delays only as far as a query needs them, and after these edits
+it read transitions below the new buffers from before the edit. Each pass therefore
+runs ``sta::find_delays`` after estimating the parasitics. Before that, the passes
+reported every net within the mark while a new session read 27 nets over it on the
+same database. A ``report_clock_skew`` in its place also brought the delays up to
+date, but it once stopped the session (signal 6 in ``ClkSkews::reportClkSkew``).
+
+The first version put a repeater on every far net inside the tree. On run 12's
+placement that made a chain of repeaters below the builder's delay buffer, the
+ungated registers came 70 ps later than before, the skew at the tree stage rose
+from 68.7 ps to 185.6 ps at SS (placement estimate), and the hold repair after the
+tree inserted 2,851 cells against run 12's 2,067. Moving the driver instead keeps
+the levels. We also gave the builder ``configure_cts_characterization -max_slew``
+of 30 ps, which did not change its clustering or buffering, so it is not used.
+
+The ECO stage sizes a clock buffer up where a pin of its net is above 38 ps in the
+routed extraction, which reads as sign-off's, and buffers a clock port only where
+its net still reaches more than 20 um.
 
 Chain order
 -----------

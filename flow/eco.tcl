@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK BUFFERS
 # No repair step touches clock nets, so two kinds of long clock wire are buffered here (implementation notes, ECO
-# stage): the wire from each clock port to the tree's root, which the port's driver (the SDC's driving cell) drives
-# alone, gets a strong buffer at the port; and an SRAM clock pin that lies more than 45 um from its leaf
-# buffer gets a second one halfway.
+# stage): a clock port whose net reaches more than 20 um, which the port's driver (the SDC's driving cell) drives
+# alone, gets a strong buffer at the port (the tree stage already puts one there); and an SRAM clock pin that lies
+# more than 45 um from its leaf buffer gets a second one halfway.
 set eco_clock_buffer BUFx16f_ASAP7_75t_L
 set eco_sram_reach 45.0
+set eco_port_reach 20.0
 proc eco_centre {shape} {
   set box [$shape getBBox]
   return [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
@@ -53,6 +54,15 @@ foreach clock [all_clocks] {
       error "eco: clock $name has no port"
     }
     lassign [eco_centre $bterm] x y
+    set reach 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [eco_centre $iterm] load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $eco_port_reach} {
+      puts "eco: clock port $name drives [format %.1f $reach] um and keeps its pin buffer"
+      continue
+    }
     insert_buffer -buffer_cell $eco_clock_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
       -buffer_name ofe_clock_port_$name -net_name ofe_clock_port_${name}_net
     puts "eco: clock port $name buffered at ($x $y)"
@@ -271,9 +281,11 @@ foreach net $unsizable {
 puts "eco: $driver_buffers guarded nets buffered at their drivers"
 
 # CLOCK NET DRIVERS
-# No repair step touches clock nets. A buffer of the tree whose net has a pin above the 63 ps mark takes the next
-# larger buffer, up to three steps (run 11: a BUFx12 of u_phase's tree drove 16 leaf buffers spread over 60 um,
-# 70.5 to 78.0 ps at their inputs). A larger driver makes its subtree slightly earlier; hold is repaired below.
+# No repair step touches clock nets. A buffer of the tree whose net has a pin above 38 ps takes the next larger
+# buffer, up to three steps (run 11: a BUFx12 of u_phase's tree drove 16 leaf buffers spread over 60 um, 70.5 to
+# 78.0 ps at their inputs). The session's extraction reads as sign-off's, and 2 ps under the 40 ps limit is left
+# for the rerouted net. A larger driver makes its subtree slightly earlier; hold is repaired below.
+set eco_clock_mark [sta::time_sta_ui 38e-12]
 set clock_steps 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -281,7 +293,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set sta_net [get_nets -quiet $name]
-  if {$sta_net eq "" || [eco_net_slew $name] <= $eco_near} {
+  if {$sta_net eq "" || [eco_net_slew $name] <= $eco_clock_mark} {
     continue
   }
   set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
@@ -292,7 +304,7 @@ foreach net [$block getNets] {
   if {![string match BUF* [get_name [get_lib_cells -of_objects $inst]]]} {
     continue
   }
-  for {set step 0} {$step < 3 && [eco_net_slew $name] > $eco_near} {incr step} {
+  for {set step 0} {$step < 3 && [eco_net_slew $name] > $eco_clock_mark} {incr step} {
     set larger [eco_larger $inst]
     if {$larger eq ""} {
       break

@@ -376,6 +376,211 @@ estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay max -format end -group_path_count 1
 
+# CLOCK PIN BUFFERS
+# The port's driver (the SDC's driving cell) would otherwise drive the whole wire to the tree's root alone.
+if {!$designed_tree} {
+  set core [$block getCoreArea]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set bterm [$block findBTerm $port]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ofe_clock_pin_$port -net_name ofe_clock_pin_${port}_net
+  }
+}
+
+# CLOCK TRANSITIONS
+# The tree builder sizes its nets against the Liberty's 70 ps, not the 40 ps clock limit, and no repair step
+# touches clock nets. Every clock net goes to 33 ps here at the placement estimate, because run 12's routed clock
+# nets read up to 1.2 times their estimate at SS (implementation notes, Clock transitions). A driver over the mark
+# first takes the next size. At the largest size, a net whose driver stands far from its loads gets a repeater
+# halfway (a move of the driver inside the tree), and any other net is split: the driver is cloned on the same
+# input and the clone takes the far half of the loads, so that every sink keeps its number of levels.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc clock_place {iterm} {
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_centroid {places} {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc clock_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc clock_worst {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc clock_new_buffer {master name input location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[lmap value $location { expr {int($value)} }]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+if {!$designed_tree} {
+  set clock_target 33.0
+  set buffer_sizes [lmap size {4 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
+  set gate_sizes [lmap size {1 2 3 4 5} { string cat ICGx $size _ASAP7_75t_L }]
+  set clock_added 0
+  set pass 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set changes 0
+    for {set step 1} {$step <= 20} {incr step} {
+      incr pass
+      # After the edits the timer updates delays only up to the levels that a query asks for, and read stale
+      # transitions below the new buffers, so every delay is found again before the nets are read.
+      estimate_parasitics -placement
+      sta::find_delays
+      set sized 0
+      set moved 0
+      set repeated 0
+      set split 0
+      set over {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq "" || [clock_worst $net] <= $clock_target} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set sizes [expr {[string match ICG* $master] ? $gate_sizes : $buffer_sizes}]
+        if {![regexp {^(BUF|ICG)} $master]} {
+          lappend over [$net getName]
+          continue
+        }
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0} {
+          # A size off the list takes the first listed size that drives more.
+          regexp {x([0-9]+)} $master -> strength
+          set index [expr {[llength $sizes] - 1}]
+          foreach size [lreverse $sizes] {
+            regexp {x([0-9]+)} $size -> listed
+            if {$listed > $strength} {
+              set index [expr {[lsearch -exact $sizes $size] - 1}]
+            }
+          }
+        }
+        if {$index < [llength $sizes] - 1} {
+          while {$index < [llength $sizes] - 1 && [clock_worst $net] > $clock_target} {
+            incr index
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+            incr sized
+          }
+          continue
+        }
+        if {[string match ICG* $master]} {
+          lappend over [$net getName]
+          continue
+        }
+        set loads [clock_loads $net]
+        set places [lmap iterm $loads { clock_place $iterm }]
+        set centre [clock_centroid $places]
+        set home [clock_place [$inst findITerm A]]
+        set reach [tcl::mathfunc::max {*}[lmap place $places { clock_distance $place $centre }]]
+        incr clock_added
+        # A clock gate moves with the one buffer that it drives, so that the ICG keeps a short output net. The
+        # buffer at a clock pin, the repeaters and a buffer that shares its gate with others keep their places, so
+        # that the net before them stays short.
+        set input_net [[$inst findITerm A] getNet]
+        set parent [clock_driver $input_net]
+        set under_gate [expr {$parent ne "" && [string match ICG* [[[$parent getInst] getMaster] getName]]}]
+        set fixed [expr {[llength [$input_net getBTerms]] || [string match ofe_clock_repeater_* [$inst getName]]
+                         || ($under_gate && [llength [clock_loads $input_net]] > 1)}]
+        if {[llength $loads] < 2 || [clock_distance $home $centre] > $reach} {
+          set middle [list [expr {([lindex $home 0] + [lindex $centre 0]) / 2}] \
+                        [expr {([lindex $home 1] + [lindex $centre 1]) / 2}]]
+          # Inside the tree the driver moves halfway to its loads, so that no sink gains a level (run 12's placement
+          # took 70 ps more insertion on the ungated registers from a chain of repeaters below the builder's delay
+          # buffer).
+          if {!$fixed && [clock_distance $home $centre] > 4000} {
+            $inst setLocation {*}[lmap value $middle { expr {int($value)} }]
+            if {$under_gate} {
+              [$parent getInst] setLocation {*}[lmap value $middle { expr {int($value)} }]
+            }
+            incr moved
+            puts "post_cts: [$inst getName] moves towards the loads of [$net getName]"
+            continue
+          }
+          set repeater_net [clock_new_buffer [lindex $sizes end] ofe_clock_repeater_$clock_added \
+                              [$driver getNet] $middle]
+          foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $repeater_net
+          }
+          incr repeated
+          puts "post_cts: repeater ofe_clock_repeater_$clock_added on [$net getName]"
+          continue
+        }
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -indices [lmap place $places { lindex $place $axis }]]
+        set half [expr {[llength $order] / 2}]
+        set near [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $loads $index }]
+        set far [lmap index [lrange $order $half end] { lindex $loads $index }]
+        # The clone of a driver that keeps its place, or of one under a clock gate, stands beside it, and the clone of
+        # a fixed driver keeps its place too.
+        set stays [expr {$fixed || $under_gate}]
+        set clone_place [expr {$stays ? [$inst getLocation] : [clock_centroid [lmap iterm $far { clock_place $iterm }]]}]
+        set clone_name [expr {$fixed ? "ofe_clock_repeater_$clock_added" : "ofe_clock_split_$clock_added"}]
+        set clone_net [clock_new_buffer $master $clone_name $input_net $clone_place]
+        foreach iterm $far {
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        if {!$stays} {
+          $inst setLocation {*}[lmap value [clock_centroid [lmap iterm $near { clock_place $iterm }]] { expr {int($value)} }]
+        }
+        incr split
+        puts "post_cts: [$net getName] split, $clone_name takes [llength $far] of its loads"
+      }
+      puts "post_cts: clock transition pass $pass: $sized drivers sized up, $moved moved, $repeated repeaters,\
+        $split nets split, [llength $over] nets over [format %.0f $clock_target] ps left as they are"
+      set pass_changes [expr {$sized + $moved + $repeated + $split}]
+      incr changes $pass_changes
+      if {!$pass_changes} break
+    }
+    foreach name $over {
+      puts "post_cts: clock net $name stays over [format %.0f $clock_target] ps ([format %.1f [clock_worst [$block findNet $name]]] ps)"
+    }
+    # Legalization moves the new buffers by up to about 10 um, which can take a net over the mark again.
+    detailed_placement
+    if {!$changes} break
+  }
+  estimate_parasitics -placement
+  report_clock_skew
+}
+
 # DESIGNED TREE: SIZES AND BALANCE
 # The designed tree feeds each clock gate itself, and sizes and balances its branches here. This comes after the
 # flow's SDC, because the placement SDC read by the stage gives far lower clock transitions on the same database
