@@ -314,3 +314,15 @@ findings from run 7's reports. None of them went through an independent reading.
        cell, upsizes clock tree buffers whose nets have a pin above 63 ps, and
        repairs hold to a 14 ps margin (implementation notes, ECO stage).
      - Run 12 (``electrical``, ``slack``).
+   * - I11
+     - Run 12's signed database had 405 clock-network pins over the 40 ps clock
+       limit at SS (worst 68.4 ps), on nets that no sign-off check holds to it: the
+       builder sizes against the Liberty's 70 ps and no repair step touches clock
+       nets below 63 ps.
+     - high
+     - The tree stage puts a ``BUFx24`` beside each clock port and brings every clock
+       net to 33 ps at the placement estimate (implementation notes, Clock
+       transitions); the ECO stage sizes clock buffers above 38 ps; ``make
+       clock-slew`` checks every clock-network pin at SS, TT and FF.
+     - Release run 13 (``make clock-slew``); trials in
+       ``runs/2026-12-23-clock-transitions-trials.rst``.
