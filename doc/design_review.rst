@@ -326,3 +326,57 @@ findings from run 7's reports. None of them went through an independent reading.
        clock-slew`` checks every clock-network pin at SS, TT and FF.
      - Release run 13 (``make clock-slew``); trials in
        ``runs/2026-12-23-clock-transitions-trials.rst``.
+   * - I12
+     - Clock-layer attempt 4 plan: the M6 keep-out of 0.075 um from a supply stack is
+       too small. The stacks' 0.054 um high M6 pads take the LEF's 0.072 um wide-metal
+       spacing, so wires 0.080 to 0.112 um away from a pad get spacing markers.
+     - high
+     - The drawing keeps 0.072 um from every supply shape wider than the layer's wire.
+     - Sign-off ``routing`` on the drawing: 1,545 markers before, 11 after
+       (``runs/2026-12-23-clock-layers-attempt4.rst``).
+   * - I13
+     - The plan takes the supply pads as 1.6 um wide and blocks every M7 track under
+       a strap, while the pads are 0.168 by 0.054 um on M6 and 0.146 by 0.054 um on
+       M7, and it misses the stacks over the SRAMs, which sit on the macros' supply
+       pins rather than on rails.
+     - medium
+     - The drawing reads the supply wires and vias from the database, SRAM pins
+       included, instead of deriving them from the rails.
+     - Same record; not read again by the check after the last correction.
+   * - I14
+     - The L's notch is obstructed on M6 and M7. ``clknet_1_1_0_u_phase.gated_clk``
+       has its median pin at x 132.498 um and its trunk and a branch run into the
+       notch (short markers).
+     - medium
+     - The notch obstructions are in the drawing's list of occupied space.
+     - Same record.
+   * - I15
+     - The ECO stage's redraw cannot use the stored access points: a new cell has
+       none, and a resized cell returns its old master's point, outside the new pin
+       (``clkbuf_1_0_0_clk_regs``, BUFx12 to BUFx16f).
+     - high
+     - None yet: the ECO session must run ``pin_access`` before drawing. The method
+       is not in the flow.
+     - Not run.
+   * - I16
+     - ``extract_parasitics`` rewrites the drawn wires as ROUTED and drops patches,
+       so a database written after extraction in the same session loses the fixed
+       wires' protection.
+     - medium
+     - None yet; the stock final step writes its database before extracting, and that
+       order must stay.
+     - Not run.
+   * - I17
+     - 26 of the 199 trunk nets carry the tree's non-default rule (double spacing),
+       and the drawing writes them with the default rule; the checker does not flag
+       a wire 0.032 um from such a net.
+     - medium
+     - The drawing keeps the rule's spacing where it finds room and prints every net
+       drawn with the LEF's spacing instead; the rule is not attached to the wires.
+     - Same record; transitions of the drawn trunks read from extraction there.
+   * - I18
+     - The port stacks start from the pin's middle, which lies off the M5 and M6
+       tracks for ``clk`` and ``hclk``.
+     - low
+     - The drawing starts a port's stack on the track crossings inside its pin.
+     - Same record.

@@ -583,3 +583,119 @@ whole sequence and exits 0. Neither dry run started OpenROAD, Yosys or the
 sign-off, and neither created any file. Note that the flow's makefile, parsed
 by the ECO stage's recursive make, still runs Python and ``klayout -v`` to set
 its variables.
+
+Clock trunk wiring drawn by script
+----------------------------------
+
+This is the plan of the clock-layer rule's attempt 4 (``runs/2026-12-23-clock-layers-attempt4.rst``), which is not in the flow. Its review findings are rows I12 to I18 of the design review.
+
+The clock trunks of the block are 199 nets from the ports ``clk`` and ``hclk`` down to
+the inputs of the last buffer level, with 1,864 pins between them (at most 25 on one
+net). All but the two ports are M1 pins of buffers, inverters and clock gates. The
+ports are an M4 pin on the west edge and an M5 pin on the south edge. Attempt 3 showed
+that the detailed router itself draws pin landings longer than a via stack and jogs
+on M5, whatever the guides say. In this attempt we draw every trunk net ourselves as
+fixed wiring on a globally routed database, and leave every other net to the router.
+The trunk nets are found by the code of ``scripts/clock_layers.tcl`` itself, as in
+attempt 3, so that drawing and report cannot disagree on which nets are trunks.
+
+Access points
+~~~~~~~~~~~~~
+
+The global route step runs ``pin_access``, and its access points are stored in the
+database. ``dbITerm getPrefAccessPoints`` returns one preferred point for each of the
+1,862 cell pins of run 12's trunk nets, in the master's coordinates (we apply the
+instance's transform). Each lies on an M1 track and an M2 track, so a ``VIA12`` can
+stand on it. A clock gate's pins have M2 shapes as well, and there the stack starts
+with a ``VIA23`` on the M2 shape, since a ``VIA12`` at the access point breaks M1
+spacing to the cell's own metal. Where the stack from the preferred point is blocked,
+we try the other crossings of M1 and M2 tracks inside the pin shape. A port stack
+starts from the middle of its pin.
+
+Via stacks
+~~~~~~~~~~
+
+A stack uses the technology LEF's default vias ``VIA12`` to ``VIA56``, each on the
+track crossing of its two layers:
+
+* ``VIA12`` and ``VIA23`` on the access point (M1 and M3 share the 0.036 um grid);
+* ``VIA34`` where the M3 track meets an M4 track (0.048 um pitch);
+* ``VIA45`` where that M4 track meets an M5 track (0.048 um pitch);
+* ``VIA56`` where the M5 track meets an M6 track (0.064 um pitch).
+
+The segments between two vias are kept to 0.096 um or less, so with their end
+extensions every segment stays under the report's 0.144 um. Where the pads of a
+piece do not reach the layer's minimum area (0.000666 um2 on M2 and M3, 0.002 um2 on
+M4 and M5), a patch along the track extends it, still under 0.144 um. Among the
+track choices within reach we take the shortest stack that keeps the layer's spacing
+to supply shapes, ports, M2 pins of other cells and every stack already drawn.
+Stacks of one net are kept apart from each other as well, since two stacks that touch
+form one piece with two vias on a cut layer, which the report fails.
+
+M6 and M7 wiring
+~~~~~~~~~~~~~~~~
+
+M6 runs horizontally (tracks at 0.016 um + 0.064 um n), M7 vertically (0.016 um +
+0.064 um n). Each net is a trunk and its branches: a vertical M7 trunk on a free
+track near the median x of the pins, and from each stack an M6 branch along the
+stack's M6 track to the trunk, joined by a ``VIA67``. Where that track is closed, the
+branch takes a short M7 dogleg beside the stack onto a free M6 track within 2.5 um.
+
+The supply grid sets the free tracks. Its M9 straps reach the M1 and M2 rails by via
+stacks of two cuts under each strap, every 0.768 um along it, whose M5 to M7 pads are
+0.168 um wide and up to 0.054 um high. A pad wider than the layer's wire takes the
+spacing table's wide row (0.072 um). The obstructions that cover the notch of the L
+outline on every layer are kept clear as well. Between trunk shapes we keep the
+technology LEF's end-of-line keep-out, which reaches just past the next track on M4
+to M7, so two trunks never take neighbouring tracks there, and the tree's
+non-default rule (double spacing) on the 26 nets that carry it. All shapes go into an
+index of 1 um bins, and every candidate is checked against it before it is kept.
+
+Nets with the non-default rule are drawn first, then the nets with more pins. A net
+that finds no room takes the place of the nets drawn around its blocked pin (within
+2, 5, 10 and 20 um in four rounds), which are drawn again after it. A net that still
+fails is reported, and the run stops unless told to go on.
+
+Holding the router off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The wires are written into each net's own ``dbWire`` with wire type ``FIXED``, on
+ordinary (not special) nets. In this build:
+
+* the global router skips every net that already has a wire (unless the wire is only a
+  via stack to a port above the top layer), so incremental global routing leaves the
+  trunks alone while they keep their wires;
+* the detailed router reads a ``FIXED`` wire as a fixed net, which it never rips up;
+  once any net is fixed it runs its full rip-up passes in incremental mode;
+* a special net would be skipped by both routers too, but the pin access step skips
+  pins of special nets, the clock-layer report reads ``dbWire`` only, and we have not
+  found that extraction reads special wiring of a signal net, so special nets are not
+  used.
+
+The ECO stage clears the wires of every net of a resized or new cell, which includes
+trunk nets where the stage sizes up a clock buffer or adds the port buffers, and its
+route script can clear nets around a pin without an access point (DRT-1231). Those
+trunks would then be routed by the routers. The drawing must therefore run again in
+the ECO's route session, on every trunk net without a wire, before ``detailed_route``.
+
+Extraction and LVS
+~~~~~~~~~~~~~~~~~~
+
+The flow's ``extract_parasitics`` and the sign-off's extraction read the database's
+``dbWire`` of signal nets, whatever its wire type; we check this on the trial by the
+trunk nets' entries in the SPEF. Patches are dropped by extraction (as for the
+router's own patches), which leaves out a few hundredths of a square micron of pad.
+The DEF lists the wires under ``+ FIXED``, and the GDS is streamed from it like any
+routed net, so DRC and LVS see them. The sign-off's routing check runs the router's
+checker with fixed wires included.
+
+Trial
+~~~~~
+
+On a copy of run 12's ``5_1_grt.odb`` we first draw a few trunk nets alone and read
+them with the clock-layer report, then all 199 and route every other net with the
+flow's settings (``detailed_route -droute_end_iter 64``, 8 threads, about 30 GB,
+inside the one window for a full route). We judge by the clock-layer report, the
+router's violation count, the trunk delays and transitions from ``extract_parasitics``
+with the platform's RC rules, and, if time allows, the sign-off's DRC and LVS on a GDS
+made by the ORFS finish steps.
