@@ -288,3 +288,33 @@ area from the stage's report.
      - 0 router; deck passes
      - 14,953
      - ``2026-12-23-run12.rst``
+   * - run 13, make signoff from a clean clone with the clock transition step
+     - 362dbb7
+     - ECO variant; sign-off (SIGNOFF FAIL: clocks, electrical; rtl open), own checks, views
+     - +11.9 (extracted, func SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router; deck passes
+     - 15,079
+     - ``2026-12-23-run13.rst``
+   * - clock transition trials, tree stage on run 12's placement
+     - 362dbb7
+     - tree and its repair
+     - +0.7 (placement estimate)
+     -
+     - +15.0 (repair margin)
+     -
+     -
+     -
+     - ``2026-12-23-clock-transitions-trials.rst``
+   * - clock-layer attempt 4, trunks drawn on run 12's global route
+     - 5dbaa15
+     - drawing; full route stopped (DRT-0206)
+     -
+     -
+     -
+     -
+     - 21,061 after the first pass
+     -
+     - ``2026-12-23-clock-layers-attempt4.rst``
