@@ -112,10 +112,13 @@ Causes and what is left
   the stream input registers arrive up to 62 ps before the mean. A balancing step after the transition step (delay buffers at the
   heads of early branches, or sizing that keeps each level's delay) is the next
   work.
-* Data transitions: three pins at SS, 75.8 ps worst, after the ECO stage. The nets
-  and their drivers were not traced in this session. The ECO stage does not judge
-  its result again after its reroute, and a second round on its own extracted result
-  is not written yet.
+* Data transitions: three pins at SS, 75.8 ps worst, after the ECO stage. The two
+  named pins share net ``_006933_``, which the ``QN`` of the scan flop
+  ``u_phase.tag_stage[7][28]`` (``SDFHx1``) drives to two loads. The ECO session did
+  not list it among its targets (it read it under 63 ps before the repair), so its
+  transition rose in the stage's own legalization or reroute. The stage does not
+  judge its result again after the reroute, and a second round on its own extracted
+  result is not written yet. The third pin was not traced.
 * Release 1.1 is not made: run 13 fails two sign-off items that run 12 passed.
   Release 1.0 stays the released hand-off.
 

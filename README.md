@@ -10,60 +10,55 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-23-run12.png)
+![routed layout](runs/2026-12-23-run13.png)
 
-The picture is run 12's routed database before the ECO stage (built from commit
-39f9fcb; record `runs/2026-12-23-run12.rst`), coloured by unit, with combinational
-cells attributed to the unit whose registers they feed.
+The picture is run 13's signed database (ECO variant, built from commit 362dbb7;
+record `runs/2026-12-23-run13.rst`), coloured by unit, with combinational cells
+attributed to the unit whose registers they feed.
 
-**SIGNOFF OPEN, not signed off.** Run 12 is `make signoff` from a clean checkout of
-commit 39f9fcb (pass 12a); its ECO stage was then changed three times and `make
-signoff` run again in the same clone each time, which redid only the ECO stage and
-what follows (passes 12b, 12c and 12d; `runs/2026-12-23-run12.rst`). Pass 12d, at
-commit 2b96e2b, whose ECO stage (attempt 10) is the flow's, ends SIGNOFF OPEN: every
-check passes, among them data transitions, setup and hold at every corner
-(+11.4 ps, +2.1 ps), clocks, IR drop, DRC, LVS, equivalence to the synthesized
-netlist, the gate-level bench and the mutants, except the RTL comparison, which is
-open on its `signoff/pending` row as a fault of the sign-off command: its verdict on
-one netlist changes with the written form of the scan flop's function (below). The
-project's own checks: the floorplan check passes with two OPEN rows, the clock-layer
-report fails (pending), the scan and reset checks pass and the views read back.
-Release 1.0 (`doc/release.rst`), built by run 8R from commit a2da154, is still the
-block's released hand-off; run 12d has not been released. The figures below come
-from pass 12d unless a row names another run.
+**Not signed off.** Run 13 is `make signoff` from a clean checkout of commit
+362dbb7 with the clock transition step. It is the first run in which every pin of
+the clock network is within the specification's 40 ps at SS, TT and FF (`make
+clock-slew`), but its sign-off ends SIGNOFF FAIL on two items that run 12 passed:
+the port skew of `clk` (62.3 ps against 50 ps, because the transition step raised
+the clock skew at SS from 54.8 ps to 125.6 ps) and three data pins over 70 ps at SS
+(75.8 ps). The RTL comparison stays open on its `tool:` row, and `signoff run
+--release` on the same database fails on the same items. Run 12's pass 12d (ECO
+stage of commit 2b96e2b) ended SIGNOFF OPEN on the RTL comparison alone, but with
+405 clock-network pins over 40 ps, and was not one clean run. Release 1.0
+(`doc/release.rst`, run 8R, commit a2da154) is still the block's released
+hand-off: release 1.1 was not made, because run 13 does not pass what run 12 did.
 
 ## Targets and measured results
 
-| target | limit | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
-|---|---|---|---|
-| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.4 ps (func), extracted | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +2.1 ps worst (FF), met at every corner (run 11: -1.0 ps at FF) | +8.7 ps worst (FF) |
-| AHB-Lite clock | 2.5 ns | met (within the setup figure above) | met |
-| max transition, clock | 40 ps at register clock pins | pass at every corner (sign-off `clocks`; run 11: 30.0 ps worst, TT) | 26.9 ps (TT) |
-| max transition, data | 70 ps | met at every corner (sign-off `electrical`; pass 12b: 4 pins at SS, 76.9 ps; run 11: 19 pins) | 32 pins over, worst the SRAM clock pin `u_bank2.u_macro/clk` at 116.2 ps |
-| static IR drop | <= 2% per rail | pass (sign-off `ir`; run 11: VDD 0.69%, VSS 1.24%) | VDD 0.78%, VSS 0.94% |
-| DRC, LVS | clean | pass (the deck on the windows that sign-off draws) | pass |
-| RTL against the final netlist | pass | 7 outputs, 7,545 registers and 31 macro inputs reported different (open, tool fault); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,156 problems on 201 trunk nets (open; run 11: 1,148, 92.5% of 10,375 um on M6 and M7) | 92.7% of 9,461 um; 1,140 problems |
-| clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder; three designed-tree attempts recorded (open, `runs/2026-12-22-clock-tree-trials.rst`) | stock tree builder |
-| SLVT share | <= 25% of cells | 2.9% of logic cells (floorplan check) | 2.7% |
-| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.4% of the L core after routing against the check's 65% (open; 12a 65.3%) | 65.3% |
-| cells | <= 100,000 | 94,739 at synthesis (the plan's 50,000 replaced, specification, Size) | 95,348 |
-| bench, mutants, coverage | pass, 26/30 and 14/20, 90% | pass (sign-off `bench`, `mutants`, `coverage`; run 11: 26/30, 19/20, 100% of lines) | pass |
-| scan shift through every chain | all eight | all eight pass on the routed netlist | all eight pass |
-| no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass |
+| target | limit | run 13 (362dbb7) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
+|---|---|---|---|---|
+| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.9 ps (func), extracted | +11.4 ps | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +12.2 ps worst (FF) | +2.1 ps (FF) | +8.7 ps (FF) |
+| AHB-Lite clock | 2.5 ns | met (within the setup figure) | met | met |
+| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 15,921 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | 405 pins over at SS, 50 at TT, 29 at FF, worst 68.4 ps (`make clock-slew` on its database) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
+| port skew at port registers | sign-off `clocks`, 50 ps | 62.3 ps for `clk` at SS (FAIL, open) | pass | 16.4 ps |
+| max transition, data | 70 ps | 3 pins over at SS, 75.8 ps (open) | met at every corner | 32 pins over |
+| static IR drop | <= 2% per rail | pass (sign-off `ir`) | pass | VDD 0.78%, VSS 0.94% |
+| DRC, LVS | clean | pass | pass | pass |
+| RTL against the final netlist | pass | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,285 problems on 281 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
+| clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
+| SLVT share | <= 25% of cells | 2.8% of logic cells | 2.9% | 2.7% |
+| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.7% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
+| cells | <= 100,000 | 94,739 at synthesis | 94,739 | 95,348 |
+| bench, mutants, coverage | pass | pass (sign-off) | pass | pass |
+| scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass |
+| no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass | all pass |
 
-Clock figures of run 11, not taken again for run 12 (extracted by sign-off, read by `scripts/clock_report.tcl`
-on the ECO variant): `clk` insertion 341.3 to 396.3 ps with 55.0 ps of skew at SS
-(release run: 322.3 to 412.7 ps, 90.5 ps) and 202.1 to 237.3 ps with 35.3 ps at FF;
-`hclk` 25.9 ps of skew at SS and 18.8 ps at FF (release run: 6.2 and 5.0 ps).
-Sign-off's clock transition check, on the registers' clock pins, passes at 30.0 ps
-worst (TT). The tree's own buffer inputs are not held to 40 ps by any sign-off
-check: 350 of them and one register clock pin are over 40 ps at SS (24 and one at
-FF), worst `clkbuf_leaf_9_u_phase.gated_clk/A` at 78.0 ps, and 16 of them exceed
-the 70 ps data limit that `electrical` applies.
+Clock figures of run 13 (`scripts/clock_report.tcl` on the signed database with
+sign-off's parasitics; the integration notes give release 1.0's): `clk` insertion
+361.4 to 487.0 ps with 125.6 ps of skew at SS, 274.2 to 372.3 ps with 98.1 ps at TT
+and 225.1 to 306.8 ps with 81.7 ps at FF; `hclk` 203.8 to 213.0 ps with 9.2 ps at
+SS, 155.8 to 162.9 ps with 7.0 ps at TT and 128.7 to 134.8 ps with 6.1 ps at FF.
+Run 12 had 54.8 ps of skew on `clk` at SS (342.0 to 396.8 ps).
 
 ## What is closed and what is open
 
@@ -78,10 +73,19 @@ views`, part of `make signoff`, each read back), the integration notes
 (`doc/integration.rst`), release 1.0 (`doc/release.rst`), and the project's own
 checks, each shown to fail on bad inputs.
 
-Closed since run 11: hold (met at every corner in run 12) and data transitions (met
-at every corner in pass 12d, after ten ECO attempts; `runs/2026-12-23-run12.rst`).
+Closed since run 12: the clock transition on every clock net (met at SS, TT and FF
+in run 13 by the tree stage's transition step, `runs/2026-12-23-run13.rst`), with
+its own check, `make clock-slew`, part of `make signoff` and shown to fail on broken
+inputs (`doc/layout_checks.rst`); `make -n signoff` now only prints (the sequence of
+checks is in `scripts/signoff.sh`).
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
+- the port skew of `clk` (`clocks`): 62.3 ps at SS against 50 ps in run 13. The
+  transition step sizes, moves and splits clock nets without balancing the
+  branches; a balancing step is the next work. Run 12 passed;
+- data transitions (`electrical`): three pins at SS in run 13, 75.8 ps worst, after
+  the ECO stage, which does not judge its result again after its reroute. Run 12's
+  pass 12d met every pin;
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
   `tool:`): on run 11's and run 12's databases it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
@@ -94,22 +98,26 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   attempt 3, met setup with fewer hold cells on run 10's placement but had 81.9 ps
   of skew at SS against the stock tree's 68.7 ps, because the builder's own trees
   below the trunks spread more, so the stock tree is kept
-  (`runs/2026-12-22-clock-tree-trials.rst`);
-- the clock-layer rule at the pins, after three attempts: 92.5% of the trunk wire on
-  M6 and M7 in run 11 (1,148 problems), the rest in pin landings and M5 jogs that
-  the detailed router makes below M6; routing the trunk nets alone, with no other
-  signal wire, left 1,131 problems, so congestion is not the cause
-  (`runs/2026-12-23-clock-layers-attempt3.rst`); run 12: 1,156 problems;
+  (`runs/2026-12-22-clock-tree-trials.rst`); the strong buffer at each clock pin is
+  built since commit 362dbb7;
+- the clock-layer rule at the pins, after four attempts: run 13 has 1,285 problems
+  on 281 trunk nets. The detailed router draws pin landings and M5 jogs below M6
+  even with no other signal wire (attempt 3). Attempt 4 drew the trunk nets as
+  fixed wiring by script (`scripts/trials/trunk_wires.tcl`): the drawing alone left
+  one problem (a net it could not draw) with 99.2% of the trunk wire on M6 and M7,
+  but the full route stopped with DRT-0206 because the router misread the branch
+  paths, and the corrected drawing has not been routed
+  (`runs/2026-12-23-clock-layers-attempt4.rst`);
 - M8 supply straps, after three grids;
-- utilization after routing, after three attempts: best 65.3% (run 11 and pass
-  12a; 65.4% in 12b, whose repair adds larger buffers) against 65%; the repair after global routing at its 10% transition margin adds about
-  3,200 buffers (0.9 point).
+- utilization after routing, after three attempts: 65.7% in run 13 (best 65.3%,
+  run 11 and pass 12a) against 65%; the repair after global routing at its 10%
+  transition margin adds about 3,100 buffers (0.9 point), and the transition
+  step's buffers and hold cells add 0.3 point.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit c303290 with
-an empty HOME in 13 minutes, beside an ECO pass; later commits change the ECO stage
-(attempt 10, which CI does not run), the pending list and documents. The figures in
-the tables come from run 12, pass 12d (flow of commit 39f9fcb, ECO stage of commit
-2b96e2b), unless a row names another run.
+an empty HOME in 13 minutes; a run on a clean clone of 5dbaa15 is recorded in the
+closing commit. The figures in the tables come from run 13 (commit 362dbb7) unless
+a column names another run.
 
 ## Using the repository
 
@@ -127,6 +135,8 @@ with KLayout's module (`$PYTHON_EXE`) for the pictures and the GDS read-back.
                       # the sign-off of its variant, the own checks and the hand-off
                       # views; SIGNOFF_FLAGS passes --record or --release,
                       # SIGNOFF_JOBS the sign-off's cores
+    make clock-slew   # every clock-network pin against 40 ps at SS, TT and FF,
+                      # on the signed database and its sign-off parasitics
     make eco          # the ECO stage alone: transition repair on the routed
                       # database (flow variant eco)
     make scan-function  # the scan flops' next state in every graded library
@@ -135,5 +145,5 @@ with KLayout's module (`$PYTHON_EXE`) for the pictures and the GDS read-back.
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
 files. Detailed routing needs about 35 GB of memory. The release run took 1 hour 50
-minutes with `NUM_CORES=12 SIGNOFF_JOBS=7`; run 11 took 2 hours 33 minutes with the
-same settings, beside other jobs.
+minutes with `NUM_CORES=12 SIGNOFF_JOBS=7`; run 13 took 2 hours 5 minutes with the
+same settings, beside a `--release` sign-off.
