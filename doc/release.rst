@@ -11,6 +11,20 @@ sign-off ends SIGNOFF OPEN with two items on the pending list, ``signoff run
 --release`` ends SIGNOFF FAIL on the same two, and the project's clock-layer report
 fails. Every open item is in ``signoff/pending`` with its figure and reason.
 
+Release 1.1, not made
+---------------------
+
+Release 1.1 was to bring the clock network to the specification's 40 ps on every
+clock net and be built from one ``make signoff`` on a clean checkout. Run 13
+(commit 362dbb7, ``runs/2026-12-23-run13.rst``) met the clock transition at SS, TT
+and FF, but its sign-off ended SIGNOFF FAIL on the port skew of ``clk`` (62.3 ps
+against 50 ps) and on three data pins at SS (75.8 ps), both of which run 12 passed,
+and ``--release`` on its database failed on the same items and the RTL comparison.
+It is therefore not released, and release 1.0 remains the hand-off. Changes since
+1.0 that a later release will carry: the ECO stage in ``make signoff``, hold met at
+every corner, the clock transition step and its check (``make clock-slew``), and a
+``BUFx24`` at each clock pin.
+
 Hand-off
 --------
 
