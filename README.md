@@ -114,9 +114,9 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit c303290 with
-an empty HOME in 13 minutes; a run on a clean clone of 5dbaa15 is recorded in the
-closing commit. The figures in the tables come from run 13 (commit 362dbb7) unless
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 5dbaa15 with
+an empty HOME in 13 minutes; later commits change only documents and the pending
+list's texts. The figures in the tables come from run 13 (commit 362dbb7) unless
 a column names another run.
 
 ## Using the repository
