@@ -115,7 +115,7 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   step's buffers and hold cells add 0.3 point.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 5dbaa15 with
-an empty HOME in 13 minutes; later commits change only documents and the pending
+an empty HOME in 8 minutes; later commits change only documents and the pending
 list's texts. The figures in the tables come from run 13 (commit 362dbb7) unless
 a column names another run.
 
