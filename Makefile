@@ -239,10 +239,15 @@ signoff: final
 	  scripts/signoff.sh
 
 # ECO
-# Transition repair on the routed database as a stage of its own: the result is flow variant eco, which the final
-# report and the GDS are rebuilt from. ECO_WORK names the run to patch.
+# Transition repair on the routed database as a stage of its own, in two rounds. The first repairs the routed
+# database (flow variant eco1); the second reads the first's own extraction and repairs what the first round's
+# legalization and reroute left over its marks (run 13: three data pins at 75.8 ps on a net that the round had read
+# under 63 ps before its repair). The second round's result is flow variant eco, which the final report, the GDS
+# and the sign-off read. A round that finds nothing to change keeps its input as it is. ECO_WORK names the run to
+# patch.
 ECO_WORK ?= $(WORK)
 ECO_IN = $(ECO_WORK)/results/asap7/ofe/base
+ECO_MID = $(ECO_WORK)/results/asap7/ofe/eco1
 ECO_OUT = $(ECO_WORK)/results/asap7/ofe/eco
 ECO_LIBS = $(wildcard $(GRADE_DIR)/SS/asap7sc7p5t_*_LVT_* $(GRADE_DIR)/SS/asap7sc7p5t_*_SLVT_* \
                       $(GRADE_DIR)/SS/asap7sc7p5t_*_RVT_* $(GRADE_DIR)/SS/fakeram*.lib)
@@ -254,21 +259,26 @@ ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DE
 ECO_INPUTS = $(ECO_IN)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pin_nets.tcl scripts/eco_route.sh
 $(ECO_OUT)/6_final.odb: $(ECO_INPUTS)
 	$(MAKE) --no-print-directory eco
-.PHONY: eco
-eco:
-	mkdir -p $(ECO_OUT) $(ECO_WORK)/logs/asap7/ofe/eco
-	ECO_IN=$(abspath $(ECO_IN)) ECO_OUT=$(abspath $(ECO_OUT)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
+# One round: $(1) the input folder, $(2) the output folder, $(3) its flow variant, $(4) its number.
+define eco_round
+	mkdir -p $(2) $(ECO_WORK)/logs/asap7/ofe/$(3)
+	OFE_ECO_ROUND=$(4) ECO_IN=$(abspath $(1)) ECO_OUT=$(abspath $(2)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
 	  OFE_ECO_FAST_LIBS="$(abspath $(ECO_FAST_LIBS))" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="$(ECO_FILL)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_WORK)/logs/asap7/ofe/eco/eco.log
-	ECO_OUT=$(abspath $(ECO_OUT)) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" OPENROAD="$(OPENROAD)" \
-	  scripts/eco_route.sh $(ECO_WORK)/logs/asap7/ofe/eco
-	cp $(ECO_IN)/1_2_yosys.v $(ECO_OUT)/1_2_yosys.v
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_WORK)/logs/asap7/ofe/$(3)/eco.log
+	ECO_OUT=$(abspath $(2)) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" OPENROAD="$(OPENROAD)" \
+	  scripts/eco_route.sh $(ECO_WORK)/logs/asap7/ofe/$(3)
+	cp $(1)/1_2_yosys.v $(2)/1_2_yosys.v
 	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(ECO_WORK)) GRADE_DIR=$(abspath $(GRADE_DIR)) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco OFE_HEIGHT=$(OFE_HEIGHT) do-6_report do-gds
-	cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(3) OFE_HEIGHT=$(OFE_HEIGHT) do-6_report do-gds
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+endef
+.PHONY: eco
+eco:
+	$(call eco_round,$(ECO_IN),$(ECO_MID),eco1,1)
+	$(call eco_round,$(ECO_MID),$(ECO_OUT),eco,2)
 
 # HAND-OFF VIEWS
 include flow/views.mk

@@ -266,6 +266,52 @@ The ECO stage sizes a clock buffer up where a pin of its net is above 38 ps in t
 routed extraction, which reads as sign-off's, and buffers a clock port only where
 its net still reaches more than 20 um.
 
+Clock balance
+~~~~~~~~~~~~~
+
+The transition step is not balanced across branches. On run 12's placement it took
+the skew of ``clk`` at SS from 68.7 ps to 135.0 ps at the placement estimate: the
+filter array's branch came 44 ps later (its gate-to-sink delay rose from 264.6 ps
+to 308.5 ps) and the ungated upper left 4 ps earlier. Run 13, which signed off that
+tree, read 125.6 ps of skew in sign-off's extraction and a port skew of 62.3 ps
+against the specification's 50 ps (``runs/2026-12-23-run13.rst``).
+
+A balancing step follows the transition step in ``flow/post_cts.tcl``. For each
+clock, the target is the 95th percentile of the late arrivals at its sinks
+(register and SRAM clock pins) at the slow corner and the placement estimate. The
+step walks down the tree from the clock port. A subtree's lateness is the latest
+mean arrival of any group of sinks in it (the sinks on one net). Where a subtree
+is early by at least 0.8 of a buffer's delay, a chain of ``BUFx4`` goes in front of
+its driver (the ``A`` pin of a buffer, the ``CLK`` pin of a clock gate), and the
+walk does not go below it. Otherwise the walk goes on to the subtree's own
+branches. A chain takes as many buffers as fit under the target with a fifth of a
+buffer to spare, so that no group passes the target by more than that, and one
+chain serves a whole branch wherever the branch is early as a whole. The delay of
+one buffer is measured on each round's chains (25 ps in the first round, so that
+it inserts too few rather than too many; 29 to 32 ps measured). The step runs up
+to five rounds with the design legalized between them, and then the transition
+step runs once more, since a chain changes the load on the net in front of it. The
+tree builder's dummy loads (``clkload*``, ``CKINVDC`` cells without an output net)
+are not sinks. The first trial counted them as sinks; 24 of them read 420 to 460 ps
+at SS after the step and stood in its log as the earliest sinks (420.4 ps, against
+454.1 ps for the earliest register without them).
+
+On run 12's placement (``runs/2026-12-23-clock-balance-trial.rst``), the step put
+174 ``BUFx4`` into ``clk``'s tree and none into ``hclk``'s. At the tree stage's
+placement estimate, the skew of ``clk`` fell from 135.0 ps to 50.8 ps at SS and
+from 87.8 ps to 44.6 ps at FF (46.8 ps at TT), every clock-network pin stayed
+within 33 ps of transition, and its mean insertion delay at SS rose from 451.9 ps to
+485.1 ps. Every branch's mean lies between 480.9 and 491.6 ps at SS. The hold
+repair after the tree inserted 2,104 cells against 2,848 without the step (run 12:
+2,067), and setup after the tree stage's repair was -9.4 ps at its zero margin on
+one endpoint (without the step: +0.7 ps). The chains' nets drive one buffer each and so count as trunk nets
+for the clock-layer check (``make clock-layers``), where the router draws them on
+the lower layers; that check was failing and pending before the step.
+
+The step covers the sinks below a net that also drives buffers only with the
+buffers' subtrees: such sinks are not delayed apart from them (one register,
+``u_warp.horizontal_top[9]``, stood 15 ps before the next earliest in the first trial).
+
 Chain order
 -----------
 

@@ -3,6 +3,10 @@
 # Unchanged cells keep their places. Both corners are loaded: the slow one for transitions and setup, the fast one
 # for hold.
 set_thread_count $::env(NUM_CORES)
+# The stage runs in two rounds (Makefile, ECO); the second round's new cells carry a suffix so that their names
+# stay apart from the first round's.
+set eco_suffix [expr {$::env(OFE_ECO_ROUND) == 1 ? "" : "_r$::env(OFE_ECO_ROUND)"}]
+puts "eco: round $::env(OFE_ECO_ROUND) on $::env(ECO_IN)"
 define_corners slow fast
 foreach lib $::env(OFE_ECO_LIBS) {
   read_liberty -corner slow $lib
@@ -64,7 +68,7 @@ foreach clock [all_clocks] {
       continue
     }
     insert_buffer -buffer_cell $eco_clock_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
-      -buffer_name ofe_clock_port_$name -net_name ofe_clock_port_${name}_net
+      -buffer_name ofe_clock_port_$name$eco_suffix -net_name ofe_clock_port_${name}${eco_suffix}_net
     puts "eco: clock port $name buffered at ($x $y)"
   }
 }
@@ -93,7 +97,7 @@ foreach inst [$block getInsts] {
   set y [expr {($py + $dy) / 2.0}]
   set label [string map {. _} [$inst getName]]
   insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
-    -buffer_name ofe_sram_half_$label -net_name ofe_sram_half_${label}_net
+    -buffer_name ofe_sram_half_$label$eco_suffix -net_name ofe_sram_half_${label}${eco_suffix}_net
   puts "eco: [$inst getName]/clk [format %.1f $reach] um from its leaf buffer: second buffer at ($x $y)"
 }
 
@@ -274,7 +278,7 @@ foreach net $unsizable {
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net] -location [list $x $y] \
-    -buffer_name ofe_eco_drive_$driver_buffers -net_name ofe_eco_drive_${driver_buffers}_net
+    -buffer_name ofe_eco_drive_$driver_buffers$eco_suffix -net_name ofe_eco_drive_${driver_buffers}${eco_suffix}_net
   puts "eco: guarded $net ([format %.1f $slew], driver slack [format %.1f $slack]) gets a BUFx6f beside [$inst getName]"
   incr driver_buffers
 }

@@ -447,16 +447,15 @@ proc clock_new_buffer {master name input location} {
   return $net
 }
 
-if {!$designed_tree} {
-  set clock_target 33.0
+proc clock_transitions {rounds} {
+  set block [ord::get_db_block]
+  set clock_target $::ofe_clock_target
   set buffer_sizes [lmap size {4 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
   set gate_sizes [lmap size {1 2 3 4 5} { string cat ICGx $size _ASAP7_75t_L }]
-  set clock_added 0
-  set pass 0
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set changes 0
     for {set step 1} {$step <= 20} {incr step} {
-      incr pass
+      incr ::ofe_clock_pass
       # After the edits the timer updates delays only up to the levels that a query asks for, and read stale
       # transitions below the new buffers, so every delay is found again before the nets are read.
       estimate_parasitics -placement
@@ -506,7 +505,7 @@ if {!$designed_tree} {
         set centre [clock_centroid $places]
         set home [clock_place [$inst findITerm A]]
         set reach [tcl::mathfunc::max {*}[lmap place $places { clock_distance $place $centre }]]
-        incr clock_added
+        incr ::ofe_clock_added
         # A clock gate moves with the one buffer that it drives, so that the ICG keeps a short output net. The
         # buffer at a clock pin, the repeaters and a buffer that shares its gate with others keep their places, so
         # that the net before them stays short.
@@ -530,14 +529,14 @@ if {!$designed_tree} {
             puts "post_cts: [$inst getName] moves towards the loads of [$net getName]"
             continue
           }
-          set repeater_net [clock_new_buffer [lindex $sizes end] ofe_clock_repeater_$clock_added \
+          set repeater_net [clock_new_buffer [lindex $sizes end] ofe_clock_repeater_$::ofe_clock_added \
                               [$driver getNet] $middle]
           foreach iterm $loads {
             $iterm disconnect
             $iterm connect $repeater_net
           }
           incr repeated
-          puts "post_cts: repeater ofe_clock_repeater_$clock_added on [$net getName]"
+          puts "post_cts: repeater ofe_clock_repeater_$::ofe_clock_added on [$net getName]"
           continue
         }
         set xs [lmap place $places { lindex $place 0 }]
@@ -552,7 +551,7 @@ if {!$designed_tree} {
         # a fixed driver keeps its place too.
         set stays [expr {$fixed || $under_gate}]
         set clone_place [expr {$stays ? [$inst getLocation] : [clock_centroid [lmap iterm $far { clock_place $iterm }]]}]
-        set clone_name [expr {$fixed ? "ofe_clock_repeater_$clock_added" : "ofe_clock_split_$clock_added"}]
+        set clone_name [expr {$fixed ? "ofe_clock_repeater_$::ofe_clock_added" : "ofe_clock_split_$::ofe_clock_added"}]
         set clone_net [clock_new_buffer $master $clone_name $input_net $clone_place]
         foreach iterm $far {
           $iterm disconnect
@@ -564,7 +563,7 @@ if {!$designed_tree} {
         incr split
         puts "post_cts: [$net getName] split, $clone_name takes [llength $far] of its loads"
       }
-      puts "post_cts: clock transition pass $pass: $sized drivers sized up, $moved moved, $repeated repeaters,\
+      puts "post_cts: clock transition pass $::ofe_clock_pass: $sized drivers sized up, $moved moved, $repeated repeaters,\
         $split nets split, [llength $over] nets over [format %.0f $clock_target] ps left as they are"
       set pass_changes [expr {$sized + $moved + $repeated + $split}]
       incr changes $pass_changes
@@ -577,6 +576,138 @@ if {!$designed_tree} {
     detailed_placement
     if {!$changes} break
   }
+}
+
+# CLOCK BALANCE
+# The transition step's sizes, moves and splits are not balanced across branches: on run 12's placement they took the
+# skew of clk at SS from 68.7 to 135.0 ps at the placement estimate, and run 13 signed off 125.6 ps extracted with a
+# port skew of 62.3 ps against the specification's 50 ps (the filter array's branch came 44 ps later than in run 12,
+# the ungated upper left 20 ps earlier). Each clock's sinks (register and SRAM clock pins) are brought up towards a
+# target, the 95th percentile of their late arrivals at the slow corner: a chain of BUFx4 goes in front of the
+# driver of the highest net whose whole subtree is early, so that one chain serves a whole branch where it can.
+# A subtree's lateness is its latest group of sinks (the mean over the sinks on one net), and it takes as many
+# buffers as fit below the target with a fifth of a buffer's delay to spare, so that no group passes the target by
+# more than that. The delay of one buffer is measured on the chains of each round, and starts at 25 ps so that the
+# first round inserts too few rather than too many.
+proc clock_tree_node {net} {
+  # Returns {sink_arrivals children} for a net: the late arrivals of the sink pins on the net, and the output nets
+  # of the buffers and clock gates that it drives.
+  set arrivals {}
+  set children {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]]} {
+      # The tree builder's dummy loads (clkload*, CKINVDC cells) drive no net and are no sinks.
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[llength $next] && $next ne "NULL"} {
+        lappend children [list $cell $next]
+      }
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list $arrivals $children]
+}
+
+proc clock_subtree_late {net} {
+  # The latest group mean below a net, and every sink arrival below it (into ::ofe_balance_sinks).
+  lassign [clock_tree_node $net] arrivals children
+  set late -1e9
+  if {[llength $arrivals]} {
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    lappend ::ofe_balance_sinks {*}$arrivals
+  }
+  foreach child $children {
+    lassign $child cell next
+    set late [expr {max($late, [clock_subtree_late $next])}]
+  }
+  dict set ::ofe_balance_late [get_full_name $net] $late
+  return $late
+}
+
+proc clock_balance_visit {net target step} {
+  lassign [clock_tree_node $net] arrivals children
+  foreach child $children {
+    lassign $child cell next
+    set late [dict get $::ofe_balance_late [get_full_name $next]]
+    set count [expr {int(floor(($target - $late) / $step + 0.2))}]
+    if {$count < 1} {
+      clock_balance_visit $next $target $step
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set feed [$input getNet]
+    set place [$inst getLocation]
+    set chain_net $feed
+    $input disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+      incr ::ofe_balance_added
+      set name ofe_clock_delay_$::ofe_balance_added
+      set chain_net [clock_new_buffer BUFx4_ASAP7_75t_L $name $chain_net $place]
+    }
+    $input connect $chain_net
+    lappend ::ofe_balance_chains [list [expr {$::ofe_balance_added - $count + 1}] $::ofe_balance_added]
+    puts [format "post_cts: clock balance, %d BUFx4 in front of %s (subtree %.1f ps, target %.1f ps)" \
+            $count [$inst getName] $late $target]
+  }
+}
+
+proc clock_balance {rounds} {
+  set block [ord::get_db_block]
+  set step 25.0
+  set targets [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::find_delays
+    # The delay of one buffer, measured on the chains of the last round.
+    set delays {}
+    foreach chain $::ofe_balance_chains {
+      lassign $chain first last
+      set begin [get_property [get_pins ofe_clock_delay_$first/A] arrival_max_rise]
+      set end [get_property [get_pins ofe_clock_delay_$last/Y] arrival_max_rise]
+      lappend delays [expr {($end - $begin) / ($last - $first + 1)}]
+    }
+    if {[llength $delays]} {
+      set step [expr {max(10.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+    }
+    set ::ofe_balance_chains {}
+    set before $::ofe_balance_added
+    foreach clock [all_clocks] {
+      set port [lindex [get_property $clock sources] 0]
+      set root [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+      set ::ofe_balance_sinks {}
+      set ::ofe_balance_late [dict create]
+      clock_subtree_late $root
+      set sorted [lsort -real $::ofe_balance_sinks]
+      set low [lindex $sorted 0]
+      set high [lindex $sorted end]
+      if {![dict exists $targets [get_name $clock]]} {
+        dict set targets [get_name $clock] [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+      }
+      set target [dict get $targets [get_name $clock]]
+      puts [format "post_cts: clock balance round %d, %s: %d sinks %.1f to %.1f ps, target %.1f ps, buffer %.1f ps" \
+              $round [get_name $clock] [llength $sorted] $low $high $target $step]
+      clock_balance_visit $root $target $step
+    }
+    if {$::ofe_balance_added == $before} break
+    detailed_placement
+  }
+  puts "post_cts: clock balance, $::ofe_balance_added BUFx4 in all"
+}
+
+if {!$designed_tree} {
+  set ::ofe_clock_target 33.0
+  set ::ofe_clock_added 0
+  set ::ofe_clock_pass 0
+  clock_transitions 3
+  estimate_parasitics -placement
+  report_clock_skew
+  set ::ofe_balance_added 0
+  set ::ofe_balance_chains {}
+  clock_balance 5
+  # The chains change the loads of the nets in front of them: the transition step runs once more.
+  clock_transitions 1
   estimate_parasitics -placement
   report_clock_skew
 }
