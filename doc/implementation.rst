@@ -614,6 +614,28 @@ its transition is within the limit itself: 12 of run 12's 179 targets, at 63.1 t
 with setup +11.4 ps and hold +2.1 ps, and the sign-off ended SIGNOFF OPEN on the RTL
 comparison alone.
 
+Run 13 (``runs/2026-12-23-run13.rst``) missed on three data pins at SS (75.8 ps) on
+net ``_006933_``, which the stage had read under 63 ps before its repair: its own
+legalization or reroute raised it, and the stage did not look again. From commit
+757ce23 the stage runs in two rounds (Makefile, ECO). The first repairs the routed
+database as before and is written as flow variant ``eco1`` with its final report and
+extraction; the second reads that extraction, applies the same marks, and is
+written as variant ``eco``, which the sign-off reads. Its new cells carry the
+suffix ``_r2``.
+
+The second round's trial on run 13's ECO result (``runs/2026-12-23-clock-balance-trial.rst``)
+found 27 nets above 63 ps, ``_006933_`` among them at 75.6 ps, and changed 19 cells. Sign-off
+then read five pins over the limit at SS, worst 94.9 ps at
+``u_phase.tag_stage[7][28]/SI``: the repair had sized that scan flop (the driver of
+``_006933_``) from ``SDFHx1`` to ``SDFHx2``, and with every unchanged cell locked the
+legalizer found room for it only 17.7 um away, which stretched the net into its
+``SI``. The same mechanism fits run 13's miss. The stage's legalization now lets the unchanged
+cells in the same or the next row and the same or the next 10 um column as a new or
+resized cell may move during the stage's legalization (clock tree cells stay
+locked), and the stage logs how far cells moved. On the same trial database the new
+and resized cells then moved 7.1 um at most (a new buffer) and 56 unchanged cells up
+to 6.2 um; all their nets are routed again.
+
 Sign-off build
 --------------
 

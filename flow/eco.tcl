@@ -331,20 +331,90 @@ eco_slack "after the hold repair"
 eco_slack "after the driver sizes"
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
+# Cells that the repair left alone are locked, so that new and resized cells move, together with the unchanged
+# cells right beside them. With every unchanged cell locked, a resized cell had to go to the nearest gap wide
+# enough for it: in the second round's trial on run 13's database the repair sized the scan flop
+# u_phase.tag_stage[7][28] from SDFHx1 to SDFHx2, the legalizer put it 17.7 um away, and the net into its SI
+# (driven by another scan flop's QN) went from under 63 ps to 94.9 ps at SS in sign-off. Unchanged cells in the same
+# row or the next one, in the same 10 um column or the next, may move so that the legalizer makes room where the
+# change is. Clock tree cells (clock gates and the drivers of clock nets) stay locked. Every cell that moves has its
+# nets routed again below.
+set eco_column 10000
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set changed_bins [dict create]
+set changed_places [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict set changed_bins [list [expr {$x / $eco_column}] [expr {$y / $row_height}]] 1
+  dict set changed_places $name [list $x $y]
 }
+proc eco_clock_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set free_neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $eco_column}]
+  set row [expr {$y / $row_height}]
+  set near 0
+  foreach dc {-1 0 1} {
+    foreach dr {-1 0 1} {
+      if {[dict exists $changed_bins [list [expr {$column + $dc}] [expr {$row + $dr}]]]} {
+        set near 1
+      }
+    }
+  }
+  if {$near && ![eco_clock_cell $inst]} {
+    incr free_neighbours
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+}
+puts "eco: [dict size $changed_places] new or resized cells, $free_neighbours unchanged cells beside them free to move"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+set worst_move 0
+set worst_name ""
+dict for {name place} $changed_places {
+  lassign [[$block findInst $name] getLocation] x y
+  set move [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+  if {$move > $worst_move} {
+    set worst_move $move
+    set worst_name $name
+  }
+}
+set moved_neighbours 0
+set worst_neighbour 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed_places $name] || ![dict exists $before $name]} continue
+  lassign [lindex [dict get $before $name] 1] x0 y0
+  lassign [$inst getLocation] x y
+  if {$x != $x0 || $y != $y0} {
+    incr moved_neighbours
+    set worst_neighbour [expr {max($worst_neighbour, abs($x - $x0) + abs($y - $y0))}]
+  }
+}
+puts "eco: legalization moved new or resized cells by up to [format %.2f [expr {$worst_move / 1000.0}]] um ($worst_name),\
+  and $moved_neighbours unchanged cells by up to [format %.2f [expr {$worst_neighbour / 1000.0}]] um"
 check_placement -verbose
 
 # CHANGED NETS
