@@ -318,3 +318,33 @@ area from the stage's report.
      - 21,061 after the first pass
      -
      - ``2026-12-23-clock-layers-attempt4.rst``
+   * - clock balance trial, tree stage on run 12's placement
+     - 757ce23
+     - tree and its repair
+     - -9.4 (placement estimate, one endpoint)
+     -
+     - +15.0 (repair margin)
+     -
+     -
+     -
+     - ``2026-12-23-clock-balance-trial.rst``
+   * - run 14, make signoff from a clean clone with the clock balance step (stopped)
+     - 757ce23
+     - routed database; ECO route killed for want of memory
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-23-clock-balance-trial.rst``
+   * - run 15, make signoff from a clean clone with the clock balance step and two ECO rounds
+     - 14c165e
+     - ECO variant; sign-off (SIGNOFF FAIL: clocks on a stale pending row; electrical, rtl open), own checks, views
+     - +11.4 (extracted, func SS)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0 router; deck passes
+     - 15,030
+     - ``2026-12-23-run15.rst``
