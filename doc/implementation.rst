@@ -634,7 +634,20 @@ cells in the same or the next row and the same or the next 10 um column as a new
 resized cell may move during the stage's legalization (clock tree cells stay
 locked), and the stage logs how far cells moved. On the same trial database the new
 and resized cells then moved 7.1 um at most (a new buffer) and 56 unchanged cells up
-to 6.2 um; all their nets are routed again.
+to 6.2 um; all their nets are routed again. That trial's route was stopped before
+sign-off (``runs/2026-12-23-clock-balance-trial.rst``).
+
+Run 15 (``runs/2026-12-23-run15.rst``) was the first clean run with both rounds and
+the freed neighbours. Sign-off read six pins over the limit at SS, up to 89.5 ps.
+Five are on the 26 to 31 um wires of three global-route repair buffers that no round
+had listed (``wire1895``, ``wire3052``, ``wire12644``). The second round's
+legalization had moved these buffers, one row or about 1 um, beside cells that it
+resized, so their nets lost their wires and the router drew them again, slower. A
+neighbour is therefore free only where every net on it spans 10 um or less, which
+keeps the room beside a resized cell and leaves long nets as routed. On run 15's
+first-round result this second round left 2 pins over at SS (76.5 ps, one net driven
+by ``_107570_``, not traced) against run 15's 6 at 89.5 ps, with setup +11.2 ps and
+hold +12.9 ps in sign-off; it has not been in a clean run.
 
 Sign-off build
 --------------

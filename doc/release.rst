@@ -17,13 +17,17 @@ Release 1.1, not made
 Release 1.1 was to bring the clock network to the specification's 40 ps on every
 clock net and be built from one ``make signoff`` on a clean checkout. Run 13
 (commit 362dbb7, ``runs/2026-12-23-run13.rst``) met the clock transition at SS, TT
-and FF, but its sign-off ended SIGNOFF FAIL on the port skew of ``clk`` (62.3 ps
-against 50 ps) and on three data pins at SS (75.8 ps), both of which run 12 passed,
-and ``--release`` on its database failed on the same items and the RTL comparison.
-It is therefore not released, and release 1.0 remains the hand-off. Changes since
-1.0 that a later release will carry: the ECO stage in ``make signoff``, hold met at
-every corner, the clock transition step and its check (``make clock-slew``), and a
-``BUFx24`` at each clock pin.
+and FF, but its sign-off failed on the port skew of ``clk`` (62.3 ps against 50 ps)
+and on three data pins at SS (75.8 ps). Run 15 (commit 14c165e,
+``runs/2026-12-23-run15.rst``) added the clock balance step and a second ECO round:
+every clock item of sign-off passed, the port skew included, with every clock pin
+within 40 ps at SS, TT and FF, but six data pins at SS (89.5 ps) stayed over the
+limit, and its sign-off ended SIGNOFF FAIL (``clocks`` on a stale pending row,
+``electrical`` and ``rtl`` open); ``--release`` failed on ``electrical``, ``clocks``
+and ``rtl``. Neither is released, and release 1.0 remains the hand-off. Changes since
+1.0 that a later release will carry: the ECO stage in ``make signoff`` in two rounds,
+hold met at every corner, the clock transition step and its check (``make
+clock-slew``), the clock balance step, and a ``BUFx24`` at each clock pin.
 
 Hand-off
 --------

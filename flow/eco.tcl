@@ -363,6 +363,32 @@ proc eco_clock_cell {inst} {
   }
   return 0
 }
+# A neighbour moves only where every net on it spans 10 um or less. In run 15 the second round moved unchanged
+# buffers that drive 26 to 31 um wires (wire1895, wire3052, wire12644) by one row or about 1 um, the router drew
+# those nets again, and sign-off read 6 pins at SS up to 89.5 ps on nets that no round had listed.
+proc eco_short_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 10000} {
+      return 0
+    }
+  }
+  return 1
+}
 set free_neighbours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -378,7 +404,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$near && ![eco_clock_cell $inst]} {
+  if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst]} {
     incr free_neighbours
     continue
   }

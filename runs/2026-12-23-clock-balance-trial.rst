@@ -113,3 +113,22 @@ during legalization. The same 19 cells changed; the log reads::
 Try 2 was stopped in its detailed route at 15:14, before any sign-off, so that run
 15 could have the memory for its own (see run 14 above). Its result is therefore not
 known from the trial; run 15 is the first run of the stage's new legalization.
+
+Try 3 (flow of the commit after run 15) ran the second round on run 15's own
+first-round result (``eco1`` of 14c165e) with a neighbour freed only where every
+net on it spans 10 um or less (8 threads)::
+
+    eco: 55 new or resized cells, 1548 unchanged cells beside them free to move
+    eco: legalization moved new or resized cells by up to 12.58 um (u_phase.y_stage\[4\]\[19\]$_DFF_P_), and 68 unchanged cells by up to 4.54 um
+    eco: 123 new, resized or moved cells; wires of 194 nets cleared
+
+Sign-off ``--only electrical,slack`` on the result::
+
+    OPEN  electrical   11 of 13 items passed, 186 s
+        fail slew/func/SS: 2 pins over; worst u_phase.tag_stage[7][29]$_DFF_P_/D 0.07651 ns (at most 0.07), _107570_/Y 0.07637 ns (at most 0.07)
+    PASS  slack        36 of 36 items passed, 187 s
+    figures: period_ns=1 setup_slack_ns=0.011205 hold_slack_ns=0.012875
+
+Run 15's own second round left 6 pins at 89.5 ps on the same input. The two pins
+left are on one net, driven by ``_107570_``; it was not traced, and neither was the
+12.58 um move of a resized flop, the largest of any try.
