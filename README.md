@@ -118,9 +118,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 14c165e with
-an empty HOME in 11 minutes (632 s, beside run 15); later commits change the ECO
-stage's legalization, which CI does not run, and documents. The figures in the
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 3cb8d4a with
+an empty HOME in 10 minutes (571 s); later commits change only this line. The figures in the
 tables come from run 15 (commit 14c165e) unless a column names another run.
 
 ## Using the repository
