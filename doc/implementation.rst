@@ -649,6 +649,24 @@ first-round result this second round left 2 pins over at SS (76.5 ps, one net dr
 by ``_107570_``, not traced) against run 15's 6 at 89.5 ps, with setup +11.2 ps and
 hold +12.9 ps in sign-off; it has not been in a clean run.
 
+Two more steps came from that trial. First, the two pins it left were on the net
+into the ``D`` of ``u_phase.tag_stage[7][29]``: the repair had sized that scan flop
+from ``SDFHx1`` to ``SDFHx2`` for its own output, and the legalizer moved it 6.6 um,
+which left its driver (an ``INVx1``) on a 24.6 um wire; another resized flop moved
+12.6 um. A resized cell that the legalizer moves more than 2 um now takes its old
+cell and place again, and its output net gets a ``BUFx4f`` beside it instead, where
+that output has more than 20 ps of setup slack; the placement goes back to where it
+stood before the legalization, which runs again, up to three times. Second, the
+repair leaves some listed nets as they were: ``repair_design`` judges a net by its
+own wire estimate, and both of run 15's rounds listed ``_009989_`` (the ``QN`` of an
+``SDFHx4`` with a 29 um wire to the buffer ``wire10856``, 78.9 and 79.6 ps) and
+changed nothing on it, so that the trial's sign-off read ``wire10856/A`` at 69.4 ps,
+0.6 ps inside the limit. A listed net that the session still reads above the mark
+after the repair (its wires and extraction unchanged) now gets a ``BUFx4f`` halfway
+between its driver and the centre of the pins above the mark, driving those pins,
+where the driver has more than 20 ps of setup slack. The trial of both steps on the
+same first-round result is recorded in ``runs/2026-12-23-clock-balance-trial.rst``.
+
 Sign-off build
 --------------
 

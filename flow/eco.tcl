@@ -178,6 +178,69 @@ unset_dont_use $eco_small_buffers
 unset_dont_touch [get_nets *]
 eco_slack "after the transition repair"
 
+proc eco_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+# TARGETS THAT THE REPAIR LEFT
+# repair_design judges a net by its own wire estimate, and leaves some nets that the extraction reads over the mark
+# as they were: in run 15 both rounds listed _009989_ (the QN of an SDFHx4 with a 29 um wire to the buffer wire10856,
+# 78.9 and 79.6 ps) and changed nothing on it, and the second round's trial on run 15's first-round database left
+# wire10856/A at 69.4 ps in sign-off. A target net whose pins the session still reads above the mark (its wires and
+# extraction are unchanged) gets a BUFx4f halfway between its driver and the centre of the pins above the mark,
+# which drives those pins, where the driver has more than 20 ps of setup slack.
+set split_buffers 0
+set eco_split_slack [sta::time_sta_ui 20e-12]
+foreach net [dict keys $targets] {
+  set sta_net [get_nets -quiet $net]
+  if {$sta_net eq "" || [eco_net_slew $net] <= $eco_near} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: target $net is still above the mark and has no single driving pin"
+    continue
+  }
+  set slack [get_property $driver slack_max]
+  if {$slack ne "INF" && $slack <= $eco_split_slack} {
+    puts "eco: target $net is still above the mark and stays (driver slack [format %.1f $slack])"
+    continue
+  }
+  set over {}
+  set sx 0.0
+  set sy 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew eq "" || $pin_slew <= $eco_near} {
+      continue
+    }
+    lassign [eco_centre [sta::sta_to_db_pin $pin]] px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    lappend over $pin
+  }
+  if {$over eq {}} {
+    continue
+  }
+  lassign [eco_centre [sta::sta_to_db_pin $driver]] dx dy
+  set x [expr {($dx + $sx / [llength $over]) / 2.0}]
+  set y [expr {($dy + $sy / [llength $over]) / 2.0}]
+  set before_slew [eco_net_slew $net]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $over -location [list $x $y] \
+    -buffer_name ofe_eco_split_$split_buffers$eco_suffix -net_name ofe_eco_split_${split_buffers}${eco_suffix}_net
+  incr split_buffers
+  puts "eco: target $net ([format %.1f $before_slew] after the repair): a BUFx4f at ([format %.1f $x] [format %.1f $y])\
+    drives its [llength $over] pins above the mark"
+}
+puts "eco: $split_buffers target nets that the repair left get a buffer halfway"
+eco_slack "after the halfway buffers"
+
 # GUARDED NETS: DRIVER SIZES
 # A net left closed by the slack guard keeps its wires and gets no buffer; its driver takes the next larger cell of
 # its function and threshold voltage, up to three steps, until no pin of the net is above the 63 ps mark. A larger
@@ -190,16 +253,6 @@ proc eco_dont_use {name} {
     }
   }
   return 0
-}
-proc eco_net_slew {net} {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
 }
 proc eco_larger {inst} {
   set cell [get_lib_cells -of_objects $inst]
@@ -341,16 +394,6 @@ eco_slack "after the driver sizes"
 # nets routed again below.
 set eco_column 10000
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set changed_bins [dict create]
-set changed_places [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict set changed_bins [list [expr {$x / $eco_column}] [expr {$y / $row_height}]] 1
-  dict set changed_places $name [list $x $y]
-}
 proc eco_clock_cell {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     return 1
@@ -389,34 +432,122 @@ proc eco_short_nets {inst} {
   }
   return 1
 }
-set free_neighbours 0
+# A resized cell that the legalizer moves more than 2 um takes its old cell and place again, and its output net gets
+# a BUFx4f beside it instead, where that output has more than 20 ps of setup slack; the placement goes back to where
+# it stood before legalization and is legalized again (up to three times). In the second round's trial on run 15's
+# first-round database the repair sized the scan flops u_phase.tag_stage[7][29] and u_phase.y_stage[4][19] from
+# SDFHx1 to SDFHx2, the legalizer moved them 6.6 and 12.6 um, and the net into the first one's D (an INVx1 now
+# driving 24.6 um) read 76.5 ps at SS in sign-off. A buffer is small and finds a place beside the cell.
+set eco_move_limit 2000
+set eco_refuse_slack [sta::time_sta_ui 20e-12]
+set pre_places [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $changed_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $eco_column}]
-  set row [expr {$y / $row_height}]
-  set near 0
-  foreach dc {-1 0 1} {
-    foreach dr {-1 0 1} {
-      if {[dict exists $changed_bins [list [expr {$column + $dc}] [expr {$row + $dr}]]]} {
-        set near 1
+  dict set pre_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+set refusal_buffers 0
+for {set attempt 1} {1} {incr attempt} {
+  set changed_bins [dict create]
+  set changed_places [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    dict set changed_bins [list [expr {$x / $eco_column}] [expr {$y / $row_height}]] 1
+    dict set changed_places $name [list $x $y]
+  }
+  set free_neighbours 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $eco_column}]
+    set row [expr {$y / $row_height}]
+    set near 0
+    foreach dc {-1 0 1} {
+      foreach dr {-1 0 1} {
+        if {[dict exists $changed_bins [list [expr {$column + $dc}] [expr {$row + $dr}]]]} {
+          set near 1
+        }
       }
     }
+    if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst]} {
+      incr free_neighbours
+      continue
+    }
+    $inst setPlacementStatus LOCKED
   }
-  if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst]} {
-    incr free_neighbours
-    continue
+  puts "eco: legalization $attempt: [dict size $changed_places] new or resized cells,\
+    $free_neighbours unchanged cells beside them free to move"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  $inst setPlacementStatus LOCKED
-}
-puts "eco: [dict size $changed_places] new or resized cells, $free_neighbours unchanged cells beside them free to move"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  set refused {}
+  dict for {name place} $changed_places {
+    if {![dict exists $before $name]} continue
+    set inst [$block findInst $name]
+    if {[eco_clock_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    set move [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$move <= $eco_move_limit} continue
+    set outputs {}
+    set slack_ok 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend outputs [$net getName]
+      set slack [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"] slack_max]
+      if {$slack ne "INF" && $slack <= $eco_refuse_slack} {
+        set slack_ok 0
+      }
+    }
+    if {$outputs eq {} || !$slack_ok} {
+      puts "eco: [$inst getName] moved [format %.2f [expr {$move / 1000.0}]] um after its resize and keeps it\
+        (output slack 20 ps or less)"
+      continue
+    }
+    lappend refused [list $name $move $outputs]
+  }
+  if {$refused eq {} || $attempt == 3} {
+    foreach item $refused {
+      lassign $item name move outputs
+      puts "eco: $name moved [format %.2f [expr {$move / 1000.0}]] um after its resize and keeps it (third legalization)"
+    }
+    break
+  }
+  dict for {name place} $pre_places {
+    set inst [$block findInst $name]
+    lassign $place location orient
+    $inst setOrient $orient
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
   }
+  foreach item $refused {
+    lassign $item name move outputs
+    set inst [$block findInst $name]
+    set from [[$inst getMaster] getName]
+    set old [lindex [dict get $before $name] 0]
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    lassign [lindex [dict get $before $name] 1] x y
+    $inst setLocation $x $y
+    dict set pre_places $name [list [list $x $y] [$inst getOrient]]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    foreach net $outputs {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net] -location [list $bx $by] \
+        -buffer_name ofe_eco_refused_$refusal_buffers$eco_suffix -net_name ofe_eco_refused_${refusal_buffers}${eco_suffix}_net
+      incr refusal_buffers
+    }
+    puts "eco: $name moved [format %.2f [expr {$move / 1000.0}]] um as $from: back to $old in its place,\
+      a BUFx4f on [join $outputs {, }]"
+  }
+  eco_slack "after refused resizes"
 }
+puts "eco: $refusal_buffers buffers in place of resizes that moved their cells"
 set worst_move 0
 set worst_name ""
 dict for {name place} $changed_places {

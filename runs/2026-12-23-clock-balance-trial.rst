@@ -130,5 +130,69 @@ Sign-off ``--only electrical,slack`` on the result::
     figures: period_ns=1 setup_slack_ns=0.011205 hold_slack_ns=0.012875
 
 Run 15's own second round left 6 pins at 89.5 ps on the same input. The two pins
-left are on one net, driven by ``_107570_``; it was not traced, and neither was the
-12.58 um move of a resized flop, the largest of any try.
+left are on one net, driven by ``_107570_``. Traced afterwards (session of
+2026-12-23 from 18:42 UTC, ``odb`` on both databases): ``_107570_`` is an ``INVx1``
+that drives the ``D`` of the scan flop ``u_phase.tag_stage[7][29]``; the round had
+sized that flop from ``SDFHx1`` to ``SDFHx2`` (its own output ``_006932_`` was listed
+at 75.1 ps), and the legalizer moved it from x 55.67 to 61.99 um (6.59 um), so the
+inverter's wire grew from 18.0 to 24.6 um. Of the 32 resized cells four moved more
+than 2 um: ``u_phase.y_stage[4][19]`` 12.58 um, ``u_phase.tag_stage[7][29]`` 6.59 um,
+``_107631_`` 3.24 um and ``wire3049`` 2.59 um.
+
+Try 4 (flow of the commit after this record) ran the same round on the same input
+with resizes refused where the legalizer moves the cell more than 2 um: the cell goes
+back to its old master and place, a ``BUFx4f`` drives its output net instead, and the
+legalization runs again from the placement before it (8 threads)::
+
+    eco: legalization 1: 55 new or resized cells, 1548 unchanged cells beside them free to move
+    eco: _107631_ moved 3.24 um as INVx2_ASAP7_75t_L: back to INVx1_ASAP7_75t_L in its place, a BUFx4f on u_phase.tag_stage\[8\]\[30\]
+    eco: u_phase.tag_stage\[7\]\[29\]$_DFF_P_ moved 6.59 um as SDFHx2_ASAP7_75t_L: back to SDFHx1_ASAP7_75t_L in its place, a BUFx4f on _006932_
+    eco: u_phase.y_stage\[4\]\[19\]$_DFF_P_ moved 12.58 um as SDFHx2_ASAP7_75t_L: back to SDFHx1_ASAP7_75t_L in its place, a BUFx4f on u_phase.g_iteration\[4\].u_x_minus.b\[15\]
+    eco: wire3049 moved 2.59 um as BUFx4_ASAP7_75t_L: back to BUFx2_ASAP7_75t_SL in its place, a BUFx4f on net3040
+    eco: legalization 2: 55 new or resized cells, 1549 unchanged cells beside them free to move
+    eco: wire12640 moved 3.40 um as BUFx4_ASAP7_75t_L: back to BUFx3_ASAP7_75t_L in its place, a BUFx4f on net12631
+    eco: legalization 3: 55 new or resized cells, 1547 unchanged cells beside them free to move
+    eco: 5 buffers in place of resizes that moved their cells
+    eco: legalization moved new or resized cells by up to 10.47 um (wire19269), and 72 unchanged cells by up to 4.86 um
+
+Sign-off ``--only electrical,slack`` on the result::
+
+    FAIL  electrical   13 of 14 items passed, 152 s
+        fail pending/*: nothing fails under the pending row ofe:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 152 s
+    figures: period_ns=1 setup_slack_ns=0.011213 hold_slack_ns=0.013618
+
+Every pin within the limit, the worst ``wire10856/A`` at 69.42 ps at SS (0.6 ps
+inside), on net ``_009989_``: the ``QN`` of the ``SDFHx4``
+``u_array.u_filter_array.g_pair.pre_even[18][2]`` and a 28.7 um wire to the buffer
+``wire10856``. Both of run 15's rounds had listed that net (78.9 and 79.6 ps) and
+``repair_design`` changed nothing on it. The flow's own extraction of the result
+reads the same 69.4 ps. The ``FAIL`` is the stale pending row, which a trial does
+not edit.
+
+Try 5 (the flow of the same commit) adds a step after the repair: a listed net that
+the session still reads above the mark (wires and extraction unchanged) gets a
+``BUFx4f`` halfway between its driver and the centre of its pins above the mark,
+where the driver has more than 20 ps of setup slack. On the same input (8 threads)::
+
+    eco: target net4932 (68.7 after the repair): a BUFx4f at (149.7 52.6) drives its 1 pins above the mark
+    eco: target _009989_ (79.6 after the repair): a BUFx4f at (150.9 50.8) drives its 1 pins above the mark
+    eco: target _010410_ (64.6 after the repair): a BUFx4f at (148.2 48.1) drives its 1 pins above the mark
+    eco: 3 target nets that the repair left get a buffer halfway
+    eco: 5 buffers in place of resizes that moved their cells
+    eco: legalization moved new or resized cells by up to 11.33 um (ofe_eco_split_2_r219278), and 84 unchanged cells by up to 4.86 um
+
+The same five resizes were refused. Sign-off ``--only electrical,slack``::
+
+    FAIL  electrical   13 of 14 items passed, 149 s
+        fail pending/*: nothing fails under the pending row ofe:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 149 s
+    figures: period_ns=1 setup_slack_ns=0.011214 hold_slack_ns=0.013578
+
+Every pin within the limit at SS, TT and FF in both modes; the worst at SS is
+``_109544_/A`` at 69.35 ps (0.65 ps inside), at TT and FF
+``u_array.u_filter_array.g_pair.pre_odd[0][9]/SE`` at 53.9 ps. The net of
+``_109544_/A`` was not traced. Detailed routing of the round took 23.6 minutes (peak
+31.6 GB). Both steps go into the flow with this record; a clean run has not yet used
+them.
+
