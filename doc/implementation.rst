@@ -666,6 +666,10 @@ after the repair (its wires and extraction unchanged) now gets a ``BUFx4f`` half
 between its driver and the centre of the pins above the mark, driving those pins,
 where the driver has more than 20 ps of setup slack. The trial of both steps on the
 same first-round result is recorded in ``runs/2026-12-23-clock-balance-trial.rst``.
+Run 16 (``runs/2026-12-23-run16.rst``), the first clean run with both steps, met
+every data pin at every corner (worst 69.7 ps at SS, 0.3 ps inside the limit): its
+first round refused four resizes and put 14 halfway buffers in, and left 16 nets
+above the mark for the second round, against run 15's 54.
 
 Sign-off build
 --------------

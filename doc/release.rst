@@ -24,7 +24,13 @@ every clock item of sign-off passed, the port skew included, with every clock pi
 within 40 ps at SS, TT and FF, but six data pins at SS (89.5 ps) stayed over the
 limit, and its sign-off ended SIGNOFF FAIL (``clocks`` on a stale pending row,
 ``electrical`` and ``rtl`` open); ``--release`` failed on ``electrical``, ``clocks``
-and ``rtl``. Neither is released, and release 1.0 remains the hand-off. Changes since
+and ``rtl``. Run 16 (commit 58f5b5c, ``runs/2026-12-23-run16.rst``) added the ECO stage's
+refused resizes and halfway buffers: its sign-off ended SIGNOFF OPEN with only the
+RTL comparison open on its ``tool:`` row, every data and clock transition within
+its limit, and ``--release`` failed on ``rtl`` alone; the clock-layer report fails
+and the floorplan check has two OPEN rows, all three pending. These notes and the
+integration notes have not yet been rewritten from run 16's database and views.
+None of runs 13, 15 and 16 is released yet, and release 1.0 remains the hand-off. Changes since
 1.0 that a later release will carry: the ECO stage in ``make signoff`` in two rounds,
 hold met at every corner, the clock transition step and its check (``make
 clock-slew``), the clock balance step, and a ``BUFx24`` at each clock pin.

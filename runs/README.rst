@@ -348,3 +348,13 @@ area from the stage's report.
      - 0 router; deck passes
      - 15,030
      - ``2026-12-23-run15.rst``
+   * - run 16, make signoff from a clean clone with the ECO stage's refused resizes and halfway buffers
+     - 58f5b5c
+     - ECO variant; sign-off (SIGNOFF OPEN: rtl, tool row; --release FAIL on rtl), own checks, views
+     - +8.9 (extracted, func SS)
+     - 0
+     - +14.1
+     - 0
+     - 0 router; deck passes
+     - 15,029
+     - ``2026-12-23-run16.rst``

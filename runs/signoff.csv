@@ -2,16 +2,16 @@ name,figure,value
 ofe,bench_mpixel_per_s,54.78
 ofe,bench_steady_end_ns,77031.5
 ofe,bench_steady_start_ns,20951.5
-ofe,cell_area_um2,15029.8
+ofe,cell_area_um2,15028.7
 ofe,core_area_um2,44602.6
 ofe,die_area_um2,46485.1
 ofe,excepted_endpoints,2194
 ofe,exceptions,18
-ofe,hold_slack_ns,0.012723
+ofe,hold_slack_ns,0.014074
 ofe,max_delays_ns,1
 ofe,period_ns,1
-ofe,power_mw,91.4852
-ofe,setup_slack_ns,0.011443
+ofe,power_mw,91.4671
+ofe,setup_slack_ns,0.008871
 ofe,synth_cells,94739
 ofe,timed_endpoints,46804
-ofe,wire_length_um,601693
+ofe,wire_length_um,600852

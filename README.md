@@ -10,41 +10,40 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-23-run15.png)
+![routed layout](runs/2026-12-23-run16.png)
 
-The picture is run 15's signed database (ECO variant, built from commit 14c165e;
-record `runs/2026-12-23-run15.rst`), coloured by unit, with combinational cells
+The picture is run 16's signed database (ECO variant, built from commit 58f5b5c;
+record `runs/2026-12-23-run16.rst`), coloured by unit, with combinational cells
 attributed to the unit whose registers they feed.
 
-**Not signed off.** Run 15 is `make signoff` from a clean checkout of commit
-14c165e with the clock balance step and the ECO stage in two rounds. Every pin of
-the clock network is within the specification's 40 ps at SS, TT and FF (`make
-clock-slew`), and every clock item of sign-off passes, the port skew of `clk`
-included (clock skew at SS 57.1 ps, against run 13's 125.6 ps). Its sign-off ends
-SIGNOFF FAIL: `clocks` fails only because the pending row written for run 13's port
-skew no longer covers a failure (the row is removed since), `electrical` stays open
-with six data pins over 70 ps at SS (89.5 ps) that the ECO stage's second round
-raised, and the RTL comparison stays open on its `tool:` row. `signoff run
---release` on the same database fails on `electrical`, `clocks` (the same stale
-row) and `rtl`. Release 1.0 (`doc/release.rst`, run 8R, commit a2da154) is still
-the block's released hand-off: release 1.1 was not made.
+**Not signed off.** Run 16 is `make signoff` from a clean checkout of commit
+58f5b5c, with the ECO stage's refused resizes and halfway buffers. Its sign-off ends
+SIGNOFF OPEN with only the RTL comparison open, on its `tool:` row: every other item
+passes, data transitions (`electrical`, 0 pins over 70 ps, worst 69.7 ps at SS) and
+every clock item included, and every pin of the clock network is within 40 ps at SS,
+TT and FF (`make clock-slew`). `signoff run --release` on the same database fails
+on `rtl` alone. Of the project's own checks the clock-layer report fails (pending
+row, 1,434 problems) and the floorplan check has two OPEN rows (65.6%, M8 straps).
+The release notes and the integration notes are not yet rewritten from run 16, so
+release 1.1 is not yet stated, and release 1.0 (`doc/release.rst`, run 8R, commit
+a2da154) is still the block's released hand-off.
 
 ## Targets and measured results
 
-| target | limit | run 15 (14c165e) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
+| target | limit | run 16 (58f5b5c) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
 |---|---|---|---|---|
 | throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +11.4 ps (func), extracted | +11.4 ps | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +12.7 ps worst (FF) | +2.1 ps (FF) | +8.7 ps (FF) |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +8.9 ps (func), extracted | +11.4 ps | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +14.1 ps worst | +2.1 ps (FF) | +8.7 ps (FF) |
 | AHB-Lite clock | 2.5 ns | met (within the setup figure) | met | met |
 | max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | 405 pins over at SS, 50 at TT, 29 at FF, worst 68.4 ps (`make clock-slew` on its database) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
-| port skew at port registers | sign-off `clocks`, 50 ps | pass (skew of `clk` 57.1 ps at SS, run 13 failed at 62.3 ps port skew) | pass | 16.4 ps |
-| max transition, data | 70 ps | 6 pins over at SS, 89.5 ps (open) | met at every corner | 32 pins over |
+| port skew at port registers | sign-off `clocks`, 50 ps | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | pass | 16.4 ps |
+| max transition, data | 70 ps | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | met at every corner | 32 pins over |
 | static IR drop | <= 2% per rail | pass (sign-off `ir`) | pass | VDD 0.78%, VSS 0.94% |
 | DRC, LVS | clean | pass | pass | pass |
 | RTL against the final netlist | pass | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,442 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
 | clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
 | SLVT share | <= 25% of cells | 2.8% of logic cells | 2.9% | 2.7% |
 | outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
@@ -53,12 +52,12 @@ the block's released hand-off: release 1.1 was not made.
 | scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass |
 | no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass | all pass |
 
-Clock figures of run 15 (`scripts/clock_report.tcl` on the signed database with
+Clock figures of run 16 (`scripts/clock_report.tcl` on the signed database with
 sign-off's parasitics; the integration notes give release 1.0's): `clk` insertion
-431.1 to 488.2 ps with 57.1 ps of skew at SS, 322.2 to 372.0 ps with 49.8 ps at TT
-and 259.9 to 305.5 ps with 45.6 ps at FF; `hclk` 204.2 to 212.7 ps with 8.5 ps at
-SS, 156.4 to 163.0 ps with 6.6 ps at TT and 129.4 to 135.1 ps with 5.7 ps at FF.
-Run 13 had 125.6 ps of skew on `clk` at SS, run 12 54.8 ps.
+430.8 to 487.2 ps with 56.4 ps of skew at SS, 321.9 to 371.0 ps with 49.1 ps at TT
+and 259.6 to 304.9 ps with 45.3 ps at FF; `hclk` 204.6 to 213.6 ps with 9.0 ps at
+SS, 156.7 to 163.5 ps with 6.8 ps at TT and 129.5 to 135.5 ps with 6.0 ps at FF.
+Run 15 had 57.1 ps of skew on `clk` at SS, run 13 125.6 ps.
 
 ## What is closed and what is open
 
@@ -79,17 +78,12 @@ clock-slew`, part of `make signoff` and shown to fail on broken inputs
 (`doc/layout_checks.rst`); `make -n signoff` now only prints (the sequence of
 checks is in `scripts/signoff.sh`). Closed since run 13: the port skew of `clk`, met
 in run 15 by the clock balance step after the transition step (implementation
-notes, Clock balance; `runs/2026-12-23-run15.rst`).
+notes, Clock balance; `runs/2026-12-23-run15.rst`). Closed since run 15: data
+transitions, met at every corner in run 16 (worst 69.7 ps at SS, 0.3 ps inside the
+limit) by the ECO stage's refused resizes and halfway buffers (implementation notes,
+ECO stage; `runs/2026-12-23-run16.rst`).
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
-- data transitions (`electrical`): six pins at SS in run 15, 89.5 ps worst. The ECO
-  stage now runs a second round on the first round's own extraction, and lets
-  unchanged cells beside a resized cell move during legalization (run 13's three
-  pins came from a resized scan flop legalized 17.7 um away); in run 15 those moves
-  took the long nets of three repair buffers to 89.5 ps. The stage now frees only
-  neighbours whose nets span 10 um or less: on run 15's first-round result that left
-  2 pins at 76.5 ps, and it has not been in a clean run. Run 12's pass 12d met every
-  pin;
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
   `tool:`): on run 11's and run 12's databases it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
@@ -104,7 +98,7 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   below the trunks spread more, so the stock tree is kept
   (`runs/2026-12-22-clock-tree-trials.rst`); the strong buffer at each clock pin is
   built since commit 362dbb7;
-- the clock-layer rule at the pins, after four attempts: run 15 has 1,442 problems
+- the clock-layer rule at the pins, after four attempts: run 16 has 1,434 problems
   on 455 trunk nets (the balance step's delay buffers add short trunk nets). The detailed router draws pin landings and M5 jogs below M6
   even with no other signal wire (attempt 3). Attempt 4 drew the trunk nets as
   fixed wiring by script (`scripts/trials/trunk_wires.tcl`): the drawing alone left
@@ -113,14 +107,15 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   paths, and the corrected drawing has not been routed
   (`runs/2026-12-23-clock-layers-attempt4.rst`);
 - M8 supply straps, after three grids;
-- utilization after routing, after three attempts: 65.6% in run 15 (best 65.3%,
+- utilization after routing, after three attempts: 65.6% in run 16 (best 65.3%,
   run 11 and pass 12a) against 65%; the repair after global routing at its 10%
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 3cb8d4a with
-an empty HOME in 10 minutes (571 s); later commits change only this line. The figures in the
-tables come from run 15 (commit 14c165e) unless a column names another run.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 58f5b5c with
+an empty HOME in 13 minutes (777 s, beside run 16); later commits change only documents and
+records. The figures in the tables come from run 16 (commit 58f5b5c) unless a column names
+another run.
 
 ## Using the repository
 
@@ -149,5 +144,5 @@ with KLayout's module (`$PYTHON_EXE`) for the pictures and the GDS read-back.
 `build/` may be a link to a cache folder; every result is rebuilt from committed
 files. Detailed routing needs about 35 GB of memory. The release run took 1 hour 50
 minutes with `NUM_CORES=12 SIGNOFF_JOBS=7`; run 13 took 2 hours 5 minutes with the
-same settings, beside a `--release` sign-off, and run 15, with the second ECO round,
-2 hours 51 minutes, its first 40 minutes on a shared machine.
+same settings, beside a `--release` sign-off, run 15, with the second ECO round,
+2 hours 51 minutes, its first 40 minutes on a shared machine, and run 16 3 hours 22 minutes.
