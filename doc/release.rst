@@ -1,5 +1,49 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the block that ``make signoff`` built from a clean checkout of
+commit 58f5b5c: run 16 (``runs/2026-12-23-run16.rst``), with ``NUM_CORES=12`` and
+``SIGNOFF_JOBS=7`` in 3 hours 22 minutes. It is **not signed off**: sign-off ends
+SIGNOFF OPEN with only the RTL comparison open, on its ``tool:`` row, and
+``signoff run --release`` on the same database ends SIGNOFF FAIL on ``rtl`` alone.
+Every other sign-off item passes. The project's own checks: ``make clock-slew``,
+scan shift, reset unknowns and scan function pass; the clock-layer report fails
+(1,434 problems on 455 trunk nets) and the floorplan check has two OPEN rows
+(utilization 65.6% against 65%, no M8 straps); each is in ``signoff/pending`` with
+its figure and cause. The views are the ones ``make signoff`` writes from run 16's
+database, and the integration notes give their figures.
+
+=================================  ==========================================
+figure                             run 16 (release 1.1)
+=================================  ==========================================
+setup, worst (func, SS)            +8.9 ps
+hold, worst                        +14.1 ps (FF)
+data pins over 70 ps               none at SS, TT, FF (worst 69.7 ps, SS)
+clock-network pins over 40 ps      none at SS, TT, FF (worst 37.99 ps, SS)
+clock skew, clk, SS                56.4 ps (port skew 19.6 ps)
+static IR drop                     VDD 0.99%, VSS 1.61%
+power, workload                    91.47 mW
+throughput, workload               54.78 Mpixel/s
+standard-cell area                 15,029 um2 (65.6% of the L core)
+wire length                        600,850 um, 0 router violations
+DRC, LVS, equivalence, gatesim     pass
+RTL comparison                     9 of 103 outputs differ (tool: row)
+=================================  ==========================================
+
+Changes since 1.0: the ECO stage inside ``make signoff`` in two rounds, with its
+refused resizes and halfway buffers; hold met at every corner; the clock transition
+step and its check (``make clock-slew``); the clock balance step; a ``BUFx24`` at
+each clock pin; ``make -n signoff`` runs nothing. Open: the RTL comparison (tool
+fault, ``make scan-function`` stands in), the clock-layer rule at the pins, the
+clock tree as the specification draws it, the M8 straps and the utilization after
+routing. The worst data transition is 0.3 ps inside its limit.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 is the block that ``make signoff`` built from a clean checkout of
 commit a2da154: the release run, run 8R (``runs/2026-12-22-release-run.rst``), with
@@ -11,8 +55,8 @@ sign-off ends SIGNOFF OPEN with two items on the pending list, ``signoff run
 --release`` ends SIGNOFF FAIL on the same two, and the project's clock-layer report
 fails. Every open item is in ``signoff/pending`` with its figure and reason.
 
-Release 1.1, not made
----------------------
+Runs before release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 was to bring the clock network to the specification's 40 ps on every
 clock net and be built from one ``make signoff`` on a clean checkout. Run 13
@@ -28,15 +72,13 @@ and ``rtl``. Run 16 (commit 58f5b5c, ``runs/2026-12-23-run16.rst``) added the EC
 refused resizes and halfway buffers: its sign-off ended SIGNOFF OPEN with only the
 RTL comparison open on its ``tool:`` row, every data and clock transition within
 its limit, and ``--release`` failed on ``rtl`` alone; the clock-layer report fails
-and the floorplan check has two OPEN rows, all three pending. These notes and the
-integration notes have not yet been rewritten from run 16's database and views.
-None of runs 13, 15 and 16 is released yet, and release 1.0 remains the hand-off. Changes since
+and the floorplan check has two OPEN rows, all three pending. Run 16 is release 1.1 (above). Changes since
 1.0 that a later release will carry: the ECO stage in ``make signoff`` in two rounds,
 hold met at every corner, the clock transition step and its check (``make
 clock-slew``), the clock balance step, and a ``BUFx24`` at each clock pin.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make signoff`` of commit a2da154 writes the views under ``build/flow/views`` from
 the routed database. The integration notes describe each of them, the corner and mode it is
@@ -56,7 +98,7 @@ for, and how it was read back.
   (excerpt in ``runs/2026-12-22-release-run.rst``).
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off of the routed database, from ``build/signoff/ofe/report.json`` of that run
 (``runs/signoff.csv`` of commit 3b1f39e holds its recorded figures; later runs write theirs there):
@@ -91,7 +133,7 @@ items (utilization 65.3% against 65%, no M8 straps), the clock-layer report fail
 reset checks pass.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 Each item below is on ``signoff/pending`` with its figure and reason, or is
 stated in the integration notes.

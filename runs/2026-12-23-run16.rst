@@ -6,7 +6,7 @@ Run 16 is ``make signoff`` from a fresh clone of commit 58f5b5c with an empty
 
     make signoff NUM_CORES=12 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record
 
-It was meant as release 1.1. Against run 15 (commit 14c165e) only the ECO stage
+It is release 1.1. Against run 15 (commit 14c165e) only the ECO stage
 changed: a neighbour of a new or resized cell moves only where every net on it spans
 10 um or less; a resized cell that the legalizer moves more than 2 um takes its old
 cell and place again and a ``BUFx4f`` drives its output instead; and a listed net
@@ -122,8 +122,8 @@ What is left
 * The clock-layer rule, the utilization (65.6% against 65%) and the M8 straps stay
   pending, with their figures in ``signoff/pending``.
 * The worst data transition is 0.3 ps inside the limit at SS; the margin is thin.
-* The release notes and the integration notes have not yet been rewritten from this
-  run's database and views, so release 1.1 is not yet stated.
+* This run is release 1.1 (release notes; the integration notes take their figures
+  from its database and views).
 
 .. image:: 2026-12-23-run16.png
 

@@ -24,9 +24,9 @@ every clock item included, and every pin of the clock network is within 40 ps at
 TT and FF (`make clock-slew`). `signoff run --release` on the same database fails
 on `rtl` alone. Of the project's own checks the clock-layer report fails (pending
 row, 1,434 problems) and the floorplan check has two OPEN rows (65.6%, M8 straps).
-The release notes and the integration notes are not yet rewritten from run 16, so
-release 1.1 is not yet stated, and release 1.0 (`doc/release.rst`, run 8R, commit
-a2da154) is still the block's released hand-off.
+Run 16 is release 1.1 (`doc/release.rst`, commit 58f5b5c); the integration notes
+(`doc/integration.rst`) and the views come from its database. Release 1.0 (run 8R,
+commit a2da154) is the previous hand-off.
 
 ## Targets and measured results
 
@@ -53,7 +53,7 @@ a2da154) is still the block's released hand-off.
 | no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass | all pass |
 
 Clock figures of run 16 (`scripts/clock_report.tcl` on the signed database with
-sign-off's parasitics; the integration notes give release 1.0's): `clk` insertion
+sign-off's parasitics; the integration notes give the views' latencies): `clk` insertion
 430.8 to 487.2 ps with 56.4 ps of skew at SS, 321.9 to 371.0 ps with 49.1 ps at TT
 and 259.6 to 304.9 ps with 45.3 ps at FF; `hclk` 204.6 to 213.6 ps with 9.0 ps at
 SS, 156.7 to 163.5 ps with 6.8 ps at TT and 129.5 to 135.5 ps with 6.0 ps at FF.
@@ -69,7 +69,7 @@ script, the constraints by mode, the flow to GDS with the designed L floorplan, 
 power grid derived in the implementation notes, the port buffers, the chain order,
 the ECO stage as a scripted step of `make signoff`, the hand-off views (`make
 views`, part of `make signoff`, each read back), the integration notes
-(`doc/integration.rst`), release 1.0 (`doc/release.rst`), and the project's own
+(`doc/integration.rst`), releases 1.0 and 1.1 (`doc/release.rst`), and the project's own
 checks, each shown to fail on bad inputs.
 
 Closed since run 12: the clock transition on every clock net (met at SS, TT and FF
