@@ -9,8 +9,8 @@ collects what the surrounding chip must provide and what the views assume.
 
 Figures are from run 16, which ``make signoff`` built from a clean checkout of
 commit 58f5b5c (``runs/2026-12-23-run16.rst``), and its views, unless a passage
-names release 1.0 (run 8R, commit a2da154), the block's released hand-off. Run 16 is
-not signed off: its sign-off ends SIGNOFF OPEN on the RTL comparison's ``tool:``
+names release 1.0 (run 8R, commit a2da154), the previous hand-off. Run 16 is
+release 1.1 (``doc/release.rst``). It is not signed off: its sign-off ends SIGNOFF OPEN on the RTL comparison's ``tool:``
 row, and its open items are listed in ``signoff/pending``.
 
 Views
