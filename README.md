@@ -112,9 +112,9 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 58f5b5c with
-an empty HOME in 13 minutes (777 s, beside run 16); later commits change only documents and
-records. The figures in the tables come from run 16 (commit 58f5b5c) unless a column names
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 963a1b7 with
+an empty HOME in 9 minutes (548 s), and on 58f5b5c in 777 s beside run 16; later commits
+change only this line. The figures in the tables come from run 16 (commit 58f5b5c) unless a column names
 another run.
 
 ## Using the repository
