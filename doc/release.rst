@@ -41,6 +41,16 @@ fault, ``make scan-function`` stands in), the clock-layer rule at the pins, the
 clock tree as the specification draws it, the M8 straps and the utilization after
 routing. The worst data transition is 0.3 ps inside its limit.
 
+Release 1.1 does not repeat from a clean checkout. Run 16R
+(``runs/2026-12-24-run16R.rst``), ``make signoff`` with the same settings from a
+fresh clone of commit ce9e5d1 (the flow files of 58f5b5c; only documents and
+``signoff/pending`` differ), ended SIGNOFF FAIL on ``electrical``: two pins at
+72.1 ps at SS (``_109565_/A`` and ``hold14002/Y``, one net from a tree-stage delay
+cell to an inverter that the ECO stage's legalization moved as an unchanged
+neighbour and did not judge again), with ``rtl`` open on its ``tool:`` row. Its
+setup was +15.9 ps, hold +14.0 ps, cell area 15,031 um2, 91.48 mW. The two runs had
+parted before the ECO stage. The verdict above holds for run 16 only.
+
 Release 1.0
 -----------
 

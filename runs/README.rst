@@ -358,3 +358,13 @@ area from the stage's report.
      - 0 router; deck passes
      - 15,029
      - ``2026-12-23-run16.rst``
+   * - run 16R, make signoff of release 1.1's flow again from a clean clone
+     - ce9e5d1
+     - ECO variant; sign-off (SIGNOFF FAIL: electrical, 2 pins at 72.1 ps on a neighbour net the ECO moved; rtl open), own checks, views
+     - +15.9 (extracted, func SS)
+     -
+     - +14.0
+     - 0
+     - 0 router
+     - 15,031
+     - ``2026-12-24-run16R.rst``

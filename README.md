@@ -28,6 +28,16 @@ Run 16 is release 1.1 (`doc/release.rst`, commit 58f5b5c); the integration notes
 (`doc/integration.rst`) and the views come from its database. Release 1.0 (run 8R,
 commit a2da154) is the previous hand-off.
 
+**Release 1.1 does not repeat.** A second clean `make signoff` of its flow, run 16R
+(commit ce9e5d1, whose flow files are 58f5b5c's; `runs/2026-12-24-run16R.rst`),
+ended SIGNOFF FAIL on `electrical`: two pins at 72.1 ps at SS on `net13993`, from a
+tree-stage delay cell to an inverter that the ECO stage's legalization moved as an
+unchanged neighbour and did not judge again, with setup +15.9 ps and hold +14.0 ps.
+The two runs had parted before the ECO stage (its opening lines read setup 18.0 ps,
+hold 5.7 ps and 200 nets above the mark, against run 16's 17.1, 6.3 and 196). So the
+statement above, that `make signoff` of the released commit ends SIGNOFF OPEN on the
+`tool:` row alone, held for run 16 and not for run 16R.
+
 ## Targets and measured results
 
 | target | limit | run 16 (58f5b5c) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
