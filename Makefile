@@ -112,6 +112,7 @@ script-tests:
 	$(PYTHON) tests/test_unit_area.py
 	$(PYTHON) tests/test_register_pairs.py
 	$(PYTHON) tests/test_scan_function.py
+	$(PYTHON) tests/test_eco_stage.py
 
 function: grade
 	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -160,6 +161,13 @@ test-clock-layers: layout-cases
 # The floorplan check's notch cases on a routed database; the block's placed database covers the rest in CI.
 test-check-floorplan-routed: layout-cases
 	$(PYTHON) tests/test_check_floorplan.py --only pin --only shapes $(LAYOUT_CASES)/trunk/$(LAYOUT_ODB)
+
+# The ECO stage's judge on the routed gcd case: under the marks it lists nothing, with lowered marks it lists nets,
+# and without its inputs it fails.
+.PHONY: test-eco-judge
+test-eco-judge: layout-cases grade
+	$(PYTHON) tests/test_eco_judge.py $(LAYOUT_CASES)/trunk/$(LAYOUT_ODB) --grade $(GRADE_DIR) \
+	  --work $(LAYOUT_CASES)/judge 2>&1 | tee $(LAYOUT_CASES)/test_eco_judge.txt
 
 # CLOCK TRANSITIONS
 .PHONY: clock-slew test-clock-slew
@@ -235,16 +243,17 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 # its line must never name $(MAKE): make -n signoff then only prints.
 signoff: final
 	$(MAKE) --no-print-directory $(ECO_OUT)/6_final.odb
-	SIGNED=$(SIGNED) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	SIGNED=$(SIGNED) FLOW_WORK=$(WORK) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	  scripts/signoff.sh
 
 # ECO
-# Transition repair on the routed database as a stage of its own, in two rounds. The first repairs the routed
-# database (flow variant eco1); the second reads the first's own extraction and repairs what the first round's
-# legalization and reroute left over its marks (run 13: three data pins at 75.8 ps on a net that the round had read
-# under 63 ps before its repair). The second round's result is flow variant eco, which the final report, the GDS
-# and the sign-off read. A round that finds nothing to change keeps its input as it is. ECO_WORK names the run to
-# patch.
+# Transition repair on the routed database as a stage of its own, in rounds. The first repairs the routed database
+# (flow variant eco1); the second reads the first's own extraction and repairs what the first round's legalization
+# and reroute left over its marks (run 13: three data pins at 75.8 ps on a net that the round had read under 63 ps
+# before its repair). A judge then reads the last round's own extraction (flow/eco_judge.tcl), and a third and a
+# fourth round run while it lists nets. The last round's result is flow variant eco, which the final report, the
+# GDS and the sign-off read. A round that finds nothing to change keeps its input as it is. ECO_WORK names the run
+# to patch.
 ECO_WORK ?= $(WORK)
 ECO_IN = $(ECO_WORK)/results/asap7/ofe/base
 ECO_MID = $(ECO_WORK)/results/asap7/ofe/eco1
@@ -256,13 +265,17 @@ ECO_FAST_LIBS = $(wildcard $(GRADE_DIR)/FF/asap7sc7p5t_*_LVT_* $(GRADE_DIR)/FF/a
 ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # The stage is a file rule on the routed database, so that make signoff runs it once for each routed database.
-ECO_INPUTS = $(ECO_IN)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pin_nets.tcl scripts/eco_route.sh
+ECO_INPUTS = $(ECO_IN)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pin_nets.tcl scripts/eco_route.sh \
+             flow/eco_judge.tcl scripts/eco_stage.sh
 $(ECO_OUT)/6_final.odb: $(ECO_INPUTS)
 	$(MAKE) --no-print-directory eco
+# The repair's mark for data transitions, and the judge's limit, both in ps (implementation notes, ECO stage).
+ECO_MARK = 63.0
+ECO_JUDGE_LIMIT = 69.0
 # One round: $(1) the input folder, $(2) the output folder, $(3) its flow variant, $(4) its number.
 define eco_round
 	mkdir -p $(2) $(ECO_WORK)/logs/asap7/ofe/$(3)
-	OFE_ECO_ROUND=$(4) ECO_IN=$(abspath $(1)) ECO_OUT=$(abspath $(2)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
+	OFE_ECO_ROUND=$(4) OFE_ECO_MARK=$(ECO_MARK) ECO_IN=$(abspath $(1)) ECO_OUT=$(abspath $(2)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
 	  OFE_ECO_FAST_LIBS="$(abspath $(ECO_FAST_LIBS))" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="$(ECO_FILL)" \
@@ -275,10 +288,21 @@ define eco_round
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(3) OFE_HEIGHT=$(OFE_HEIGHT) do-6_report do-gds
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 endef
-.PHONY: eco
+# The rounds after the second run while the judge lists nets on the last one (scripts/eco_stage.sh). The judge's
+# limit lies under the specification's 70 ps by the spread between the flow's extraction and sign-off's
+# (implementation notes, ECO stage).
+.PHONY: eco eco-round eco-judge
+# Make runs a recipe line that names $(MAKE) even under make -n, so the script gets make's name by another variable.
+ECO_MAKE = $(MAKE)
 eco:
-	$(call eco_round,$(ECO_IN),$(ECO_MID),eco1,1)
-	$(call eco_round,$(ECO_MID),$(ECO_OUT),eco,2)
+	ECO_ROOT=$(abspath $(ECO_WORK)) MAKE="$(ECO_MAKE)" scripts/eco_stage.sh
+eco-round:
+	$(call eco_round,$(ECO_ROUND_IN),$(ECO_WORK)/results/asap7/ofe/$(ECO_ROUND_VARIANT),$(ECO_ROUND_VARIANT),$(ECO_ROUND))
+eco-judge:
+	ECO_OUT=$(abspath $(ECO_JUDGE_DIR)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
+	  OFE_ECO_MARK=$(ECO_MARK) OFE_ECO_JUDGE_LIMIT=$(ECO_JUDGE_LIMIT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco_judge.tcl 2>&1 \
+	  | tee $(ECO_JUDGE_DIR)/eco_judge.log
 
 # HAND-OFF VIEWS
 include flow/views.mk

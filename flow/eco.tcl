@@ -107,8 +107,18 @@ foreach inst [$block getInsts] {
 # transition repair, every other net is held as routed and extracted, and no timing repair follows. repair_design
 # has no slack guard, so a net whose driver has less than 50 ps of setup slack stays closed as well
 # (implementation notes, ECO stage).
-set eco_near [sta::time_sta_ui 63e-12]
+set eco_near [sta::time_sta_ui [expr {$::env(OFE_ECO_MARK) * 1e-12}]]
 set eco_guard [sta::time_sta_ui 50e-12]
+proc eco_pin_net {pin} {
+  if {[string match *_p_Port $pin]} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return ""
+    }
+    return [get_nets -quiet [[$bterm getNet] getName]]
+  }
+  return [get_nets -quiet -of_objects $pin]
+}
 set targets [dict create]
 set guarded [dict create]
 foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
@@ -116,8 +126,8 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
   if {$slew eq "" || $slew <= $eco_near} {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  set net [eco_pin_net $pin]
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   set critical 0
@@ -432,6 +442,24 @@ proc eco_short_nets {inst} {
   }
   return 1
 }
+# A neighbour stays where it is if one of its nets is driven by a delay cell or already has a pin above the mark. In
+# run 16R the second round moved the INVx2 _109565_ by 5.35 um as a neighbour, the net from the tree stage's delay
+# cell hold14002 to it was routed again, no round judged it, and sign-off read 72.1 ps at SS on both its pins.
+proc eco_settled_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^HB[0-9]xp67_} [[[$other getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+    if {[eco_net_slew [$net getName]] > $::eco_near} {
+      return 0
+    }
+  }
+  return 1
+}
 # A resized cell that the legalizer moves more than 2 um takes its old cell and place again, and its output net gets
 # a BUFx4f beside it instead, where that output has more than 20 ps of setup slack; the placement goes back to where
 # it stood before legalization and is legalized again (up to three times). In the second round's trial on run 15's
@@ -471,7 +499,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
       }
     }
-    if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst]} {
+    if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst] && [eco_settled_nets $inst]} {
       incr free_neighbours
       continue
     }
@@ -578,6 +606,7 @@ check_placement -verbose
 # Every net of a new, resized or moved cell loses its wires, so that the routers build it again.
 set changed 0
 set cleared 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -590,6 +619,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    dict set changed_nets [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -598,6 +628,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed new, resized or moved cells; wires of $cleared nets cleared"
+set stream [open $::env(ECO_OUT)/eco_changed_nets.txt w]
+puts $stream [join [lsort [dict keys $changed_nets]] \n]
+close $stream
 
 # GUIDES
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), which can be repeated on this database.

@@ -4,6 +4,9 @@ signed=$SIGNED
 spef_dir=$SIGNOFF_OUT/parasitics
 status=0
 
+# FINGERPRINT
+python3 scripts/fingerprint.py --work "$FLOW_WORK" --out "$FLOW_WORK/fingerprint.txt" || status=1
+
 # SIGN-OFF
 signoff run signoff/ofe.toml -j "$SIGNOFF_JOBS" -D work="$signed" --out "$SIGNOFF_OUT" $SIGNOFF_FLAGS || status=1
 
