@@ -114,6 +114,11 @@ script-tests:
 	$(PYTHON) tests/test_scan_function.py
 	$(PYTHON) tests/test_eco_stage.py
 
+# The trunk drawing on a small block built from the kit's LEFs; needs OpenROAD, no flow results.
+.PHONY: test-trunk-wires
+test-trunk-wires:
+	OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/test_trunk_wires.py --work build/trunkchk
+
 function: grade
 	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -127,7 +132,8 @@ ci-flow: flow-ci
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory test-check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp_legal.odb
 
-ci-function: model-test check-cases unit-test bench-m25 random-start script-tests reset-unknowns function
+ci-function: model-test check-cases unit-test bench-m25 random-start script-tests test-trunk-wires reset-unknowns \
+             function
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow

@@ -40,6 +40,18 @@ namespace eval trunk_wires {
   variable row_height 270
   variable patterns [dict create]
   variable directions [dict create]
+
+  # REPAIR STATE
+  variable soft 0                      ;# other trunks' shapes give way and are noted
+  variable giving {}                   ;# the trunks that may give way, or every one taken up less than the limit
+  variable conflicts [dict create]
+  variable rips [dict create]
+  variable rip_limit 3
+  variable blocker ""
+  variable dead [dict create]          ;# stacks that other nets' metal rules out, for one net's planning
+  variable banned [dict create]        ;# stacks already tried in a negotiation
+  variable stack_cache [dict create]
+  variable options_cache [dict create]
 }
 
 proc trunk_wires::horizontal {layer} {
@@ -76,7 +88,14 @@ proc trunk_wires::tracks {layer low high} {
   return [lsort -integer -unique $result]
 }
 
+proc trunk_wires::nearest {values target} {
+  return [lsort -command [list apply {{target a b} { expr {abs($a - $target) - abs($b - $target)} }} $target] $values]
+}
+
 # SHAPE INDEX
+# Each entry is {x0 y0 x1 y1 owner extra fixed}. A trunk net's shapes belong to N<id> on M6, M7 and V6 and to
+# N<id>.<pin> below, since the stacks of one net must not touch. Fixed entries (cell pins) stay when a net is
+# taken up.
 proc trunk_wires::bins_of {rect margin} {
   variable bin
   lassign $rect x0 y0 x1 y1
@@ -87,12 +106,12 @@ proc trunk_wires::bins_of {rect margin} {
   return $keys
 }
 
-proc trunk_wires::add {layer rect owner extra} {
+proc trunk_wires::add {layer rect owner extra {fixed ""}} {
   variable index
   variable touched
   foreach key [bins_of $rect 0] {
-    dict lappend index $layer,$key [list {*}$rect $owner $extra]
-    if {$owner ne "supply"} { dict set touched [lindex [split $owner .] 0] $layer,$key 1 }
+    dict lappend index $layer,$key [list {*}$rect $owner $extra $fixed]
+    if {$fixed eq "" && ([string match N* $owner] || $owner eq "hold")} { dict set touched [lindex [split $owner .] 0] $layer,$key 1 }
   }
 }
 
@@ -103,7 +122,7 @@ proc trunk_wires::remove {group} {
   foreach key [dict keys [dict get $touched $group]] {
     set kept {}
     foreach entry [dict get $index $key] {
-      if {[lindex [split [lindex $entry 4] .] 0] ne $group} { lappend kept $entry }
+      if {[lindex $entry 6] ne "" || [lindex [split [lindex $entry 4] .] 0] ne $group} { lappend kept $entry }
     }
     dict set index $key $kept
   }
@@ -112,21 +131,30 @@ proc trunk_wires::remove {group} {
 
 # Whether a new shape keeps its spacing to every indexed shape. Shapes of the same owner may touch or overlap,
 # since they are one piece of metal; cuts keep their spacing to every other cut, even of the same net, because the
-# deck's cut spacing does not look at nets.
+# deck's cut spacing does not look at nets. In soft mode a drawn shape of another trunk net that may give way does
+# not block, and its owner is noted in the conflicts.
 proc trunk_wires::clear {layer rect owner extra} {
   variable index
   variable spacing
   variable die
+  variable soft
+  variable giving
+  variable conflicts
+  variable rips
+  variable rip_limit
+  variable blocker
   lassign $rect x0 y0 x1 y1
+  set blocker die
   if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} { return 0 }
   lassign [dict get $spacing $layer] beside along corner
   set cut [string match V* $layer]
   set across_y [expr {$cut || [horizontal $layer]}]
   set reach [expr {max($beside, $along, $corner) + $extra}]
+  set group [lindex [split $owner .] 0]
   foreach key [bins_of $rect [expr {$reach + $::trunk_wires::wide_spacing}]] {
     if {![dict exists $index $layer,$key]} continue
     foreach entry [dict get $index $layer,$key] {
-      lassign $entry a0 b0 a1 b1 other other_extra
+      lassign $entry a0 b0 a1 b1 other other_extra fixed
       set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
       set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
       if {$dx > $reach + $other_extra || $dy > $reach + $other_extra} continue
@@ -135,14 +163,25 @@ proc trunk_wires::clear {layer rect owner extra} {
       set need_beside [expr {max($beside, $wide)}]
       set need_along [expr {max($along, $wide)}]
       set need_corner [expr {max($corner, $wide)}]
-      if {$dx == 0 && $dy == 0} { return 0 }
-      if {$dx == 0} {
-        if {$dy < ($across_y ? $need_beside : $need_along)} { return 0 }
+      if {$dx == 0 && $dy == 0} {
+        set close 1
+      } elseif {$dx == 0} {
+        set close [expr {$dy < ($across_y ? $need_beside : $need_along)}]
       } elseif {$dy == 0} {
-        if {$dx < ($across_y ? $need_along : $need_beside)} { return 0 }
-      } elseif {max($dx, $dy) < $need_corner} {
-        return 0
+        set close [expr {$dx < ($across_y ? $need_along : $need_beside)}]
+      } else {
+        set close [expr {max($dx, $dy) < $need_corner}]
       }
+      if {!$close} continue
+      set other_group [lindex [split $other .] 0]
+      if {$soft && $fixed eq "" && [string match N* $other_group] && $other_group ne $group
+          && ([llength $giving] ? $other_group in $giving
+              : ![dict exists $rips $other_group] || [dict get $rips $other_group] < $rip_limit)} {
+        dict set conflicts $other 1
+        continue
+      }
+      set blocker $other_group
+      return 0
     }
   }
   return 1
@@ -156,6 +195,34 @@ proc trunk_wires::via_boxes {via x y} {
                       [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
   }
   return $result
+}
+
+# PIECES
+# A drawn net is a list of pieces, each written as a path of its own: {wire layer x0 y0 x1 y1}, {via name x y} and
+# {patch layer x y rect}, where a patch's rectangle is kept relative to a point inside it.
+proc trunk_wires::piece_shapes {pieces} {
+  variable tech
+  variable width
+  set shapes {}
+  foreach piece $pieces {
+    switch [lindex $piece 0] {
+      wire {
+        lassign $piece kind layer x0 y0 x1 y1
+        set half [expr {[dict get $width $layer] / 2}]
+        lappend shapes [list $layer [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                                       [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]]
+      }
+      via {
+        lassign $piece kind name x y
+        lappend shapes {*}[via_boxes [$tech findVia $name] $x $y]
+      }
+      patch {
+        lassign $piece kind layer x y rect
+        lappend shapes [list $layer $rect]
+      }
+    }
+  }
+  return $shapes
 }
 
 # SUPPLY AND FIXED SHAPES
@@ -231,7 +298,7 @@ proc trunk_wires::load_fixed {ids} {
       set owner [expr {[dict exists $owners $iterm] ? [dict get $owners $iterm] : "pin"}]
       foreach geometry [$iterm getGeometries] {
         lassign $geometry layer rect
-        if {[$layer getName] eq "M2"} { add M2 [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $owner 0 }
+        if {[$layer getName] eq "M2"} { add M2 [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $owner 0 pin }
       }
     }
   }
@@ -382,32 +449,28 @@ proc trunk_wires::climbs {start} {
   return [lsort -integer -index 0 $partial]
 }
 
-# Shapes of a stack from its start up to the M6 pad of its last via, as {layer rect}: the vias, the segments
-# between them and a patch where a piece falls short of the layer's minimum area. The second result holds the
-# segments and patches for the wire, each {layer kind from to rect}.
-proc trunk_wires::stack_shapes {start points} {
+# Pieces of a stack from its start up to the M6 pad of its last via: the vias, the wires between them and a patch
+# where a layer's metal falls short of its minimum area.
+proc trunk_wires::stack_pieces {start points} {
   variable tech
   variable vias
   variable width
   variable min_length
-  set shapes {}
   set pieces {}
   lassign $start layer x y
   set previous [list $x $y]
   set below {}
   foreach point $points {
     lassign $point layer vx vy
-    set via [$tech findVia [dict get $vias $layer]]
-    set boxes [via_boxes $via $vx $vy]
+    set name [dict get $vias $layer]
+    set boxes [via_boxes [$tech findVia $name] $vx $vy]
     set on_layer [concat $below [lmap box $boxes { expr {[lindex $box 0] eq $layer ? $box : [continue]} }]]
     lassign $previous px py
     set half [expr {[dict get $width $layer] / 2}]
     if {$px != $vx || $py != $vy} {
-      set rect [list [expr {min($px, $vx) - $half}] [expr {min($py, $vy) - $half}] \
-                  [expr {max($px, $vx) + $half}] [expr {max($py, $vy) + $half}]]
-      lappend shapes [list $layer $rect]
-      lappend on_layer [list $layer $rect]
-      lappend pieces [list $layer segment $previous [list $vx $vy] $rect]
+      set wire [list wire $layer $px $py $vx $vy]
+      lappend pieces $wire
+      lappend on_layer {*}[piece_shapes [list $wire]]
     }
     if {[dict exists $min_length $layer] && [llength $on_layer]} {
       set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
@@ -419,73 +482,118 @@ proc trunk_wires::stack_shapes {start points} {
       set need [dict get $min_length $layer]
       if {[horizontal $layer] && $x1 - $x0 < $need} {
         set middle [expr {($x0 + $x1) / 2}]
-        set rect [list [expr {$middle - $need / 2}] [expr {$vy - $half}] [expr {$middle + $need / 2}] [expr {$vy + $half}]]
-        lappend shapes [list $layer $rect]
-        lappend pieces [list $layer patch [list $vx $vy] {} $rect]
+        lappend pieces [list patch $layer $vx $vy \
+                          [list [expr {$middle - $need / 2}] [expr {$vy - $half}] [expr {$middle + $need / 2}] [expr {$vy + $half}]]]
       } elseif {![horizontal $layer] && $y1 - $y0 < $need} {
         set middle [expr {($y0 + $y1) / 2}]
-        set rect [list [expr {$vx - $half}] [expr {$middle - $need / 2}] [expr {$vx + $half}] [expr {$middle + $need / 2}]]
-        lappend shapes [list $layer $rect]
-        lappend pieces [list $layer patch [list $vx $vy] {} $rect]
+        lappend pieces [list patch $layer $vx $vy \
+                          [list [expr {$vx - $half}] [expr {$middle - $need / 2}] [expr {$vx + $half}] [expr {$middle + $need / 2}]]]
       }
     }
-    lappend shapes {*}$boxes
+    lappend pieces [list via $name $vx $vy]
     set below [lmap box $boxes { expr {[lindex $box 0] eq [dict get $::trunk_wires::upper $layer] ? $box : [continue]} }]
     set previous [list $vx $vy]
   }
-  return [list $shapes $pieces]
+  return $pieces
 }
 
 # BRANCHES
-# A branch joins a stack's top to the trunk: along the stack's own M6 track where that is free, or else by a short M7
-# dogleg beside the stack onto a free M6 track within 2.5 um, since the supply stacks' M6 pads close some tracks
-# over long stretches. Each branch is {junction shapes steps}: the trunk's y where it joins, its shapes for the
-# checks, and the steps for the wire encoder from the junction down to the stack's top.
+# An M6 piece along one track, with a patch where it is too short for the layer's minimum area.
 proc trunk_wires::m6_piece {x0 x1 y} {
-  set shapes {}
-  set steps {}
+  set pieces {}
   set low [expr {min($x0, $x1)}]
   set high [expr {max($x0, $x1)}]
-  if {$low != $high} { lappend shapes [list M6 [list [expr {$low - 16}] [expr {$y - 16}] [expr {$high + 16}] [expr {$y + 16}]]] }
+  if {$low != $high} { lappend pieces [list wire M6 $low $y $high $y] }
   if {$high - $low + 50 < 72} {
     set middle [expr {($low + $high) / 2}]
-    set rect [list [expr {$middle - 36}] [expr {$y - 16}] [expr {$middle + 36}] [expr {$y + 16}]]
-    lappend shapes [list M6 $rect]
-    lappend steps [list rect {*}$rect]
+    lappend pieces [list patch M6 $middle $y [list [expr {$middle - 36}] [expr {$y - 16}] [expr {$middle + 36}] [expr {$y + 16}]]]
   }
-  return [list $shapes $steps]
+  return $pieces
 }
 
+# Joins of a stack's top to a vertical M7 spine, each {junction pieces length limb}: the spine's y where it joins,
+# the M6 and M7 length, and the M6 branch that later pins may join. A join runs along the stack's own M6 track
+# where that is free, or else by a short M7 dogleg beside the stack onto a free M6 track within 2.5 um, since the
+# supply stacks' M6 pads close some tracks over long stretches.
 proc trunk_wires::branches {top spine} {
-  variable tech
-  set via [$tech findVia VIA67]
   lassign $top x y
   set result {}
 
   # DIRECT
-  lassign [m6_piece $x $spine $y] shapes patch
-  set shapes [concat $shapes [via_boxes $via $spine $y]]
-  set steps [list {via VIA67}]
-  if {$x != $spine} { lappend steps [list point $x $y] }
-  lappend result [list $y $shapes [concat $steps $patch]]
+  lappend result [list $y [concat [m6_piece $x $spine $y] [list [list via VIA67 $spine $y]]] [expr {abs($x - $spine)}] \
+                    [list $y [expr {min($x, $spine)}] [expr {max($x, $spine)}]]]
 
   # DOGLEGS
   set side [expr {$spine >= $x ? 1 : -1}]
   set doglegs [tracks M7 [expr {$x - 64}] [expr {$x + 64}]]
   set doglegs [lsort -command [list apply {{x side a b} { expr {$side * ($b - $a)} }} $x $side] $doglegs]
-  set rows [tracks M6 [expr {$y - 2500}] [expr {$y + 2500}]]
-  set rows [lsort -command [list apply {{y a b} { expr {abs($a - $y) - abs($b - $y)} }} $y] $rows]
-  foreach row $rows {
+  foreach row [nearest [tracks M6 [expr {$y - 2500}] [expr {$y + 2500}]] $y] {
     if {abs($row - $y) < 128} continue
     foreach dogleg [lrange $doglegs 0 1] {
       if {abs($spine - $dogleg) < 64} continue
-      lassign [m6_piece $dogleg $spine $row] far far_patch
-      lassign [m6_piece $x $dogleg $y] near near_patch
-      set shapes [concat $far [via_boxes $via $spine $row] [via_boxes $via $dogleg $row] [via_boxes $via $dogleg $y] $near]
-      lappend shapes [list M7 [list [expr {$dogleg - 16}] [expr {min($row, $y) - 16}] [expr {$dogleg + 16}] [expr {max($row, $y) + 16}]]]
-      set steps [list {via VIA67} [list point $dogleg $row] {via VIA67} [list point $dogleg $y] {via VIA67}]
-      if {$x != $dogleg} { lappend steps [list point $x $y] }
-      lappend result [list $row $shapes [concat $steps $near_patch]]
+      set pieces [m6_piece $x $dogleg $y]
+      lappend pieces [list via VIA67 $dogleg $y] [list wire M7 $dogleg $y $dogleg $row] [list via VIA67 $dogleg $row]
+      lappend pieces {*}[m6_piece $dogleg $spine $row] [list via VIA67 $spine $row]
+      lappend result [list $row $pieces [expr {abs($x - $dogleg) + abs($row - $y) + abs($dogleg - $spine)}] \
+                        [list $row [expr {min($dogleg, $spine)}] [expr {max($dogleg, $spine)}]]]
+    }
+  }
+  return $result
+}
+
+# Joins of a stack's top to a horizontal M6 spine, in the same form, with the M7 rib as the limb: a top on the
+# spine's own track needs nothing more, any other takes an M7 rib on a track beside it. A rib shorter than two M6
+# tracks would put its two VIA67 cuts too close.
+proc trunk_wires::ribs {top spine} {
+  lassign $top x y
+  if {$y == $spine} { return [list [list $x {} 0 {}]] }
+  if {abs($y - $spine) < 128} { return {} }
+  set result {}
+  foreach rib [lrange [nearest [tracks M7 [expr {$x - 96}] [expr {$x + 96}]] $x] 0 2] {
+    set pieces [m6_piece $x $rib $y]
+    lappend pieces [list via VIA67 $rib $y] [list wire M7 $rib $y $rib $spine] [list via VIA67 $rib $spine]
+    lappend result [list $rib $pieces [expr {abs($x - $rib) + abs($y - $spine)}] \
+                      [list $rib [expr {min($y, $spine)}] [expr {max($y, $spine)}]]]
+  }
+  return $result
+}
+
+# Joins of a stack's top to a limb that an earlier pin of the net drew, in the same form with no junction on the
+# spine, so that pins beside each other share one branch or rib as a Steiner tree would. An M6 branch {y x0 x1} is
+# reached by an M7 drop from the stack's track, an M7 rib {x y0 y1} by an M6 piece along the stack's own track. A
+# top beyond the limb's end takes the limb on to it, and the longer limb is the join's own.
+proc trunk_wires::limb_joins {vertical limbs top} {
+  lassign $top x y
+  set result {}
+  foreach limb $limbs {
+    lassign $limb place low high
+    if {$vertical} {
+      if {abs($place - $y) < 128} continue
+      set inside [tracks M7 [expr {$low + 64}] [expr {$high - 64}]]
+      set drops [lrange [nearest $inside $x] 0 1]
+      if {$x < $low || $x > $high} { lappend drops {*}[lrange [nearest [tracks M7 [expr {$x - 96}] [expr {$x + 96}]] $x] 0 1] }
+      foreach drop [lsort -unique -integer $drops] {
+        set pieces [m6_piece $x $drop $y]
+        lappend pieces [list via VIA67 $drop $y] [list wire M7 $drop $y $drop $place] [list via VIA67 $drop $place]
+        set length [expr {abs($x - $drop) + abs($y - $place)}]
+        set longer {}
+        if {$drop < $low || $drop > $high} {
+          set end [expr {$drop < $low ? $low : $high}]
+          lappend pieces [list wire M6 $end $place $drop $place]
+          incr length [expr {abs($drop - $end)}]
+          set longer [list $place [expr {min($low, $drop)}] [expr {max($high, $drop)}]]
+        }
+        lappend result [list "" $pieces $length $longer]
+      }
+    } else {
+      if {$y >= $low + 128 && $y <= $high - 128} {
+        lappend result [list "" [concat [m6_piece $x $place $y] [list [list via VIA67 $place $y]]] [expr {abs($x - $place)}] {}]
+      } elseif {$y < $low - 64 || $y > $high + 64} {
+        set end [expr {$y < $low ? $low : $high}]
+        set pieces [concat [m6_piece $x $place $y] [list [list via VIA67 $place $y] [list wire M7 $place $end $place $y]]]
+        lappend result [list "" $pieces [expr {abs($x - $place) + abs($y - $end)}] \
+                          [list $place [expr {min($low, $y)}] [expr {max($high, $y)}]]]
+      }
     }
   }
   return $result
@@ -519,12 +627,35 @@ proc trunk_wires::keep {shapes net pin extra} {
   }
 }
 
+# Every stack of a pin as {start cost points}, in a fixed order, so that a stack keeps its number between plans.
+proc trunk_wires::pin_options {terminal} {
+  variable options_cache
+  if {![dict exists $options_cache $terminal]} {
+    set options {}
+    foreach start [starts $terminal] {
+      foreach climb [climbs $start] { lappend options [list $start {*}[lrange $climb 0 1]] }
+    }
+    dict set options_cache $terminal $options
+  }
+  return [dict get $options_cache $terminal]
+}
+
+proc trunk_wires::name_of {terminal} {
+  if {[string match *dbITerm* $terminal]} { return [[$terminal getInst] getName]/[[$terminal getMTerm] getName] }
+  return "port [$terminal getName]"
+}
+
 # NET
-# Draws one net as an M7 trunk with an M6 branch to each pin's stack. The trunk tracks are tried from the median x
-# of the pins outwards; the first one that serves every pin is kept.
+# The spine runs along the longer spread of the pins: a vertical M7 spine with M6 branches where the pins spread
+# more in y, a horizontal M6 spine with M7 ribs where they spread more in x. The other direction is tried when the
+# first finds no room, and a net of the tree's non-default rule that finds no room with the rule's spacing is drawn
+# with the LEF's.
 proc trunk_wires::plan_net {net id {use_rule 1}} {
-  variable block
   variable tech
+  variable dead
+  variable stack_cache
+  set dead [dict create]
+  set stack_cache [dict create]
   set extra [dict create]
   set rule [$net getNonDefaultRule]
   foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { dict set extra $layer 0 }
@@ -539,91 +670,23 @@ proc trunk_wires::plan_net {net id {use_rule 1}} {
   set xs {}
   set ys {}
   foreach terminal $terminals {
-    set options {}
-    foreach start [starts $terminal] {
-      foreach climb [climbs $start] { lappend options [list $start {*}[lrange $climb 0 1]] }
-    }
+    set options [pin_options $terminal]
     if {![llength $options]} { return [list fail "[name_of $terminal] has no access point"] }
     lappend climbs $options
     lassign [lindex $options 0] start
     lappend xs [lindex $start 1]
     lappend ys [lindex $start 2]
   }
-  set xs [lsort -integer $xs]
-  set median [lindex $xs [expr {[llength $xs] / 2}]]
-  variable die
-  set low [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - 300)}]
-  set high [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + 300)}]
-  set candidates [tracks M7 [expr {$median - 20000}] [expr {$median + 20000}]]
-  set candidates [lsort -command [list apply {{median a b} { expr {abs($a - $median) - abs($b - $median)} }} $median] $candidates]
-  set tried 0
-  set reason "no free M7 track within 20 um of x [expr {$median / 1000.0}]"
-  set blocked [list $median [lindex $ys 0]]
-  # A pin that finds no room goes first on a second and third try of the same trunk track, since the pins drawn
-  # before it may have taken its room.
-  foreach spine $candidates {
-    if {![clear M7 [list [expr {$spine - 16}] $low [expr {$spine + 16}] $high] N$id [dict get $extra M7]]} continue
-    if {[incr tried] > 12} break
-    set order {}
-    for {set index 0} {$index < [llength $terminals]} {incr index} { lappend order $index }
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
-      set drawn {}
-      set failed ""
-      foreach index $order {
-        set terminal [lindex $terminals $index]
-        set options [lindex $climbs $index]
-        set pin $index
-        set ordered [lsort -command [list apply {{spine a b} {
-          set ta [lindex $a 2 end]; set tb [lindex $b 2 end]
-          expr {[lindex $a 1] + abs([lindex $ta 1] - $spine) - [lindex $b 1] - abs([lindex $tb 1] - $spine)}
-        }} $spine] $options]
-        set chosen {}
-        set stacks 0
-        foreach option $ordered {
-          lassign $option start cost points
-          lassign [stack_shapes $start $points] shapes pieces
-          if {![fits $shapes $id $pin $extra]} continue
-          lassign [lindex $points end] layer top_x top_y
-          foreach branch [branches [list $top_x $top_y] $spine] {
-            lassign $branch junction branch_shapes steps
-            if {![fits $branch_shapes $id $pin $extra]} continue
-            keep $shapes $id $pin $extra
-            keep $branch_shapes $id $pin $extra
-            set chosen [list $terminal $start $points $pieces $junction $steps]
-            break
-          }
-          if {$chosen ne "" || [incr stacks] >= 200} break
-        }
-        if {$chosen eq ""} {
-          set failed "no stack and branch for [name_of $terminal] to the trunk at x [expr {$spine / 1000.0}]"
-          set blocked [lrange [lindex $options 0 0] 1 2]
-          set order [concat $index [lsearch -all -inline -not -exact $order $index]]
-          break
-        }
-        lappend drawn $chosen
-      }
-      if {$failed eq ""} {
-        set junctions [lsort -integer -unique [lmap pin $drawn { lindex $pin 4 }]]
-        set bottom [lindex $junctions 0]
-        set top [lindex $junctions end]
-        if {$top - $bottom < 40} {
-          set bottom [expr {($bottom + $top) / 2 - 20}]
-          set top [expr {$bottom + 40}]
-        }
-        set spine_rect [list [expr {$spine - 16}] [expr {$bottom - 16}] [expr {$spine + 16}] [expr {$top + 16}]]
-        if {[clear M7 $spine_rect N$id [dict get $extra M7]]} {
-          add M7 $spine_rect N$id [dict get $extra M7]
-          return [list ok $spine $bottom $top $drawn]
-        }
-        set failed "trunk at x [expr {$spine / 1000.0}] blocked"
-      }
-      set reason $failed
-      remove N$id
-      if {[string match "trunk at*" $failed]} break
-    }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set directions [expr {$spread_y > $spread_x ? {vertical horizontal} : {horizontal vertical}}]
+  set reasons {}
+  foreach direction $directions {
+    set plan [plan_spine $id $direction $terminals $climbs $xs $ys $extra]
+    if {[lindex $plan 0] eq "ok"} { return $plan }
+    lappend reasons "$direction: [lindex $plan 1]"
+    if {[lindex $plan 2] eq "hopeless"} break
   }
-  remove N$id
-  # A net of the tree's non-default rule that finds no room with the rule's spacing is drawn with the LEF's.
   if {$rule ne "NULL" && $use_rule} {
     set plan [plan_net $net $id 0]
     if {[lindex $plan 0] eq "ok"} {
@@ -631,91 +694,204 @@ proc trunk_wires::plan_net {net id {use_rule 1}} {
       return $plan
     }
   }
-  return [list fail $reason $blocked]
+  return [list fail [join $reasons {; }]]
 }
 
-# Trunk nets with shapes within a distance of a point, as their ids.
-proc trunk_wires::neighbours {point distance} {
-  variable index
-  lassign $point x y
-  set found {}
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    foreach key [bins_of [list $x $y $x $y] $distance] {
-      if {![dict exists $index $layer,$key]} continue
-      foreach entry [dict get $index $layer,$key] {
-        if {[regexp {^N(\d+)} [lindex $entry 4] -> id]} { lappend found $id }
-      }
+# One direction of spine. The spine's tracks are tried from the median of the pins outwards. In soft mode the
+# spine too may run over other trunks, but only once no free track has served.
+proc trunk_wires::plan_spine {id direction terminals climbs xs ys extra} {
+  variable die
+  variable soft
+  variable conflicts
+  set vertical [expr {$direction eq "vertical"}]
+  set layer [expr {$vertical ? "M7" : "M6"}]
+  set across [lsort -integer [expr {$vertical ? $xs : $ys}]]
+  set along [expr {$vertical ? $ys : $xs}]
+  set median [lindex $across [expr {[llength $across] / 2}]]
+  set edges [expr {$vertical ? [list [$die yMin] [$die yMax]] : [list [$die xMin] [$die xMax]]}]
+  set low [expr {max([lindex $edges 0] + 16, [tcl::mathfunc::min {*}$along] - 300)}]
+  set high [expr {min([lindex $edges 1] - 16, [tcl::mathfunc::max {*}$along] + 300)}]
+  set candidates [nearest [tracks $layer [expr {$median - 20000}] [expr {$median + 20000}]] $median]
+  set reason "no free $layer track within 20 um of [expr {$median / 1000.0}]"
+  set free_spines [dict create]
+  foreach spine_pass [expr {$soft ? {0 1} : {0}}] {
+    set tried 0
+    foreach spine $candidates {
+      if {[dict exists $free_spines $spine]} continue
+      set span [spine_rect $vertical $spine $low $high]
+      set conflicts [dict create]
+      set keep_soft $soft
+      set soft $spine_pass
+      set free [clear $layer $span N$id [dict get $extra $layer]]
+      set soft $keep_soft
+      if {!$free} continue
+      if {!$spine_pass} { dict set free_spines $spine 1 }
+      if {[incr tried] > 12} break
+      set plan [try_spine $id $vertical $spine $span $conflicts $terminals $climbs $extra]
+      if {[lindex $plan 0] eq "ok"} { return [linsert $plan 1 $direction] }
+      if {[lindex $plan 2] eq "hopeless"} { return $plan }
+      set reason [lindex $plan 1]
     }
   }
-  return [lsort -integer -unique $found]
+  return [list fail $reason]
 }
 
-proc trunk_wires::name_of {terminal} {
-  if {[string match *dbITerm* $terminal]} { return [[$terminal getInst] getName]/[[$terminal getMTerm] getName] }
-  return "port [$terminal getName]"
+# The pins of a net against one spine. The spine is kept in the index over the pins' whole span while its pins
+# are drawn, so that their stacks and joins keep clear of it or land on it, and it is cut back to its outermost
+# junctions at the end. A pin that finds no room goes first on a second and third try, since the pins drawn before
+# it may have taken its room. In soft mode a pin takes room from other trunks only where no free option exists.
+proc trunk_wires::try_spine {id vertical spine span spine_conflicts terminals climbs extra} {
+  variable soft
+  variable conflicts
+  variable blocker
+  variable dead
+  variable banned
+  variable stack_cache
+  set layer [expr {$vertical ? "M7" : "M6"}]
+  set across [expr {$vertical ? 1 : 2}]
+  # Pins nearest the spine go first, so that the pins beyond them find their limbs.
+  set order [lsort -integer -index 1 [lmap options $climbs pin [lsearch -all $climbs *] {
+    list $pin [expr {abs([lindex $options 0 0 $across] - $spine)}]
+  }]]
+  set order [lmap entry $order { lindex $entry 0 }]
+  set reason ""
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    add $layer $span N$id [dict get $extra $layer]
+    set plan_conflicts $spine_conflicts
+    set drawn {}
+    set limbs {}
+    set failed ""
+    foreach pin $order {
+      set terminal [lindex $terminals $pin]
+      set options [lindex $climbs $pin]
+      # Ranked by the stack's own reach sideways, and by its distance from the spine only up to two tracks: a
+      # stack that leans far towards the spine saves little M6 or M7 and takes the room of the pins beside it.
+      set ordered [lsort -integer -index 1 [lmap option $options number [lsearch -all $options *] {
+        list $number [expr {[lindex $option 1] + min(128, abs([lindex $option 2 end $across] - $spine))}]
+      }]]
+      set chosen {}
+      set keep_soft $soft
+      foreach pass [expr {$soft ? {0 1} : {0}}] {
+        set soft $pass
+        set stacks 0
+        set alive 0
+        foreach entry $ordered {
+          set number [lindex $entry 0]
+          if {[dict exists $dead $pass,$pin,$number] || [dict exists $banned $id,$pin,$number]} continue
+          incr alive
+          lassign [lindex $options $number] start cost points
+          if {![dict exists $stack_cache $pin,$number]} {
+            set stack [stack_pieces $start $points]
+            dict set stack_cache $pin,$number [list $stack [piece_shapes $stack]]
+          }
+          lassign [dict get $stack_cache $pin,$number] stack stack_shapes
+          set conflicts [dict create]
+          if {![fits $stack_shapes $id $pin $extra]} {
+            # Metal of other nets stays for the whole of this net's planning, so the stack stays ruled out.
+            if {$blocker ne "N$id"} {
+              dict set dead $pass,$pin,$number 1
+              incr alive -1
+            }
+            continue
+          }
+          set stack_conflicts $conflicts
+          lassign [lindex $points end] top_layer top_x top_y
+          set top [list $top_x $top_y]
+          set joins [concat [expr {$vertical ? [branches $top $spine] : [ribs $top $spine]}] [limb_joins $vertical $limbs $top]]
+          foreach join [lsort -integer -index 2 $joins] {
+            lassign $join junction join_pieces length limb
+            set conflicts $stack_conflicts
+            if {![fits [piece_shapes $join_pieces] $id $pin $extra]} continue
+            set pieces [concat $stack $join_pieces]
+            keep [concat $stack_shapes [piece_shapes $join_pieces]] $id $pin $extra
+            set plan_conflicts [dict merge $plan_conflicts $conflicts]
+            set chosen [list $pin $junction $pieces $number $pass]
+            if {$limb ne ""} { lappend limbs $limb }
+            break
+          }
+          if {$chosen ne "" || [incr stacks] >= 200} break
+        }
+        if {$chosen ne ""} break
+      }
+      set soft $keep_soft
+      if {$chosen eq "" && !$alive} {
+        remove N$id
+        return [list fail "no way up to M6 from [name_of $terminal]" hopeless]
+      }
+      if {$chosen eq ""} {
+        set failed "no stack and join for [name_of $terminal] to the spine at [expr {$spine / 1000.0}]"
+        set order [concat $pin [lsearch -all -inline -not -exact $order $pin]]
+        break
+      }
+      lappend drawn $chosen
+    }
+    remove N$id
+    if {$failed ne ""} {
+      set reason $failed
+      continue
+    }
+    set junctions [lsort -integer -unique [lmap pin $drawn { expr {[lindex $pin 1] eq "" ? [continue] : [lindex $pin 1]} }]]
+    set first [lindex $junctions 0]
+    set last [lindex $junctions end]
+    if {$last - $first < 40} {
+      set first [expr {($first + $last) / 2 - 20}]
+      set last [expr {$first + 40}]
+    }
+    foreach pin $drawn {
+      lassign $pin index junction pieces
+      keep [piece_shapes $pieces] $id $index $extra
+    }
+    add $layer [spine_rect $vertical $spine $first $last] N$id [dict get $extra $layer]
+    return [list ok $spine $first $last $drawn [dict keys $plan_conflicts]]
+  }
+  return [list fail $reason]
+}
+
+proc trunk_wires::spine_rect {vertical spine low high} {
+  if {$vertical} { return [list [expr {$spine - 16}] [expr {$low - 16}] [expr {$spine + 16}] [expr {$high + 16}]] }
+  return [list [expr {$low - 16}] [expr {$spine - 16}] [expr {$high + 16}] [expr {$spine + 16}]]
 }
 
 # WIRE
-# The trunk is written first, with a point at every junction, and each branch starts on the trunk and goes down
-# its stack to the pin.
+# Every wire, via and patch is a path of its own that starts with a point, as the detailed router writes its own
+# wiring. Its reader takes a via that follows a junction at the previous path's last point, and gives every wire
+# after a second via down the layer above it, so paths that branch or step down are not used.
 proc trunk_wires::write_net {net plan} {
   variable tech
-  variable vias
-  lassign $plan status spine bottom top drawn
+  lassign $plan status direction spine first last drawn
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
-  $encoder newPath [$tech findLayer M7] FIXED
-  set points [lsort -integer -unique [concat $bottom $top [lmap pin $drawn { lindex $pin 4 }]]]
-  foreach y $points { $encoder addPoint $spine $y }
-  foreach pin $drawn {
-    lassign $pin terminal start points pieces branch_y steps
-    lassign [lindex $points end] layer top_x top_y
-    # Each branch is a path of its own from a point on the trunk. The detailed router's reader places a via that
-    # opens a path at the previous path's last point, not at the junction, so junction paths are not used.
-    $encoder newPath [$tech findLayer M7] FIXED
-    $encoder addPoint $spine $branch_y
-    set last [list $spine $branch_y]
-    foreach step $steps {
-      switch [lindex $step 0] {
-        via { $encoder addTechVia [$tech findVia [lindex $step 1]] }
-        point {
-          set last [lrange $step 1 2]
-          $encoder addPoint {*}$last
-        }
-        rect {
-          lassign [lrange $step 1 4] x0 y0 x1 y1
-          lassign $last lx ly
-          $encoder addRect [expr {$x0 - $lx}] [expr {$y0 - $ly}] [expr {$x1 - $lx}] [expr {$y1 - $ly}]
-        }
+  set points [lsort -integer -unique [concat $first $last [lmap pin $drawn { expr {[lindex $pin 1] eq "" ? [continue] : [lindex $pin 1]} }]]]
+  set pieces {}
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lappend pieces [expr {$direction eq "vertical" ? [list wire M7 $spine $from $spine $to] : [list wire M6 $from $spine $to $spine]}]
+  }
+  foreach pin $drawn { lappend pieces {*}[lindex $pin 2] }
+  foreach piece $pieces {
+    switch [lindex $piece 0] {
+      wire {
+        lassign $piece kind layer x0 y0 x1 y1
+        $encoder newPath [$tech findLayer $layer] FIXED
+        $encoder addPoint $x0 $y0
+        $encoder addPoint $x1 $y1
       }
-    }
-    set here [list $top_x $top_y]
-    for {set step [expr {[llength $points] - 1}]} {$step >= 0} {incr step -1} {
-      lassign [lindex $points $step] layer vx vy
-      lassign $here hx hy
-      if {$hx != $vx || $hy != $vy} {
-        $encoder addPoint $vx $vy
-        set here [list $vx $vy]
+      via {
+        lassign $piece kind name x y
+        set via [$tech findVia $name]
+        $encoder newPath [$via getBottomLayer] FIXED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
       }
-      # The via goes down to the layer of this point.
-      $encoder addTechVia [$tech findVia [dict get $vias $layer]]
-      foreach piece $pieces {
-        lassign $piece piece_layer kind from to rect
-        if {$piece_layer ne $layer || $kind ne "patch"} continue
+      patch {
+        lassign $piece kind layer x y rect
         lassign $rect x0 y0 x1 y1
-        $encoder addRect [expr {$x0 - $vx}] [expr {$y0 - $vy}] [expr {$x1 - $vx}] [expr {$y1 - $vy}]
+        $encoder newPath [$tech findLayer $layer] FIXED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
       }
-    }
-    lassign $start layer sx sy
-    lassign $here hx hy
-    if {$hx != $sx || $hy != $sy} { $encoder addPoint $sx $sy }
-    if {[string match *dbITerm* $terminal]} {
-      $encoder addITerm $terminal
-    } else {
-      $encoder addBTerm $terminal
     }
   }
   $encoder end
@@ -724,7 +900,9 @@ proc trunk_wires::write_net {net plan} {
 
 # DRAWING
 # Every trunk net is drawn unless it already has fixed wiring; TRUNK_NETS may name a few of them for a trial. A
-# trunk net with routed wiring loses it first.
+# trunk net with routed wiring loses it first. The flow may source this file inside a procedure, and the repair's
+# procedures share these tables, so they are global.
+global trunk_plans trunk_failed trunk_nets
 set trunk_selected $::trunks
 if {[info exists ::env(TRUNK_NETS)] && $::env(TRUNK_NETS) ne ""} {
   set trunk_selected [lmap net $::trunks { expr {[$net getName] in $::env(TRUNK_NETS) ? $net : [continue]} }]
@@ -764,36 +942,204 @@ foreach {trunk_id net} $trunk_nets {
     dict set trunk_failed $trunk_id $plan
   }
 }
+puts "trunk_wires: first pass drew [dict size $trunk_plans] of [dict size $trunk_nets] trunk nets"
 
 # REPAIR
-# A net that found no room takes the place of the nets drawn around its blocked pin (within 2 um, then 5, 10 and 20 um): they are taken
-# out, the blocked net is drawn first, and they are drawn again after it. Four rounds at most.
-for {set round 0} {$round < 4 && [dict size $trunk_failed]} {incr round} {
-  set retry $trunk_failed
-  set trunk_failed [dict create]
-  dict for {id plan} $retry {
-    set around [lsearch -all -inline -not -exact [trunk_wires::neighbours [lindex $plan 2] [lindex {2000 5000 10000 20000} $round]] $id]
-    set around [lmap other $around { expr {[dict exists $trunk_plans $other] ? $other : [continue]} }]
-    foreach other $around {
-      trunk_wires::remove N$other
-      dict unset trunk_plans $other
-    }
-    foreach other [concat $id $around] {
-      set plan [trunk_wires::plan_net [dict get $trunk_nets $other] $other]
-      if {[lindex $plan 0] eq "ok"} {
-        dict set trunk_plans $other $plan
-      } else {
-        dict set trunk_failed $other $plan
-      }
-    }
-  }
+# A net that found no room is drawn again in soft mode, where the shapes of other trunks do not block it. The
+# trunks that its soft drawing runs into are taken up, the net is drawn for real in the room they left, and they
+# are drawn again after it on what is left, each free to take other tracks and stacks. A trunk is taken up at
+# most three times, so that two nets that want the same room cannot trade it for ever.
+proc trunk_wires::soft_plan {net id {others {}}} {
+  variable soft
+  variable giving
+  set soft 1
+  set giving $others
+  set plan [plan_net $net $id]
+  set soft 0
+  set giving {}
+  remove N$id
+  return $plan
 }
 
+proc trunk_wires::groups_of {plan} {
+  return [lsort -unique -integer [lmap owner [lindex $plan 6] { string range [lindex [split $owner .] 0] 1 end }]]
+}
+
+proc trunk_wires::draw {id} {
+  upvar #0 trunk_plans plans trunk_failed failed trunk_nets nets
+  set plan [plan_net [dict get $nets $id] $id]
+  if {[lindex $plan 0] eq "ok"} {
+    dict set plans $id $plan
+    dict unset failed $id
+    return 1
+  }
+  dict set failed $id $plan
+  return 0
+}
+
+proc trunk_wires::take_up {id} {
+  upvar #0 trunk_plans plans
+  remove N$id
+  dict unset plans $id
+}
+
+# Two stacks of different trunks that want the same room, one at a pin of each net: the pairs of stacks that keep
+# their spacing to each other and to everything else are tried, cheapest first, with each net held to its own stack
+# of the pair while both are drawn in full.
+proc trunk_wires::pair_search {first first_pin second second_pin} {
+  upvar #0 trunk_nets nets
+  variable banned
+  set extra [dict create]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { dict set extra $layer 0 }
+  take_up $first
+  take_up $second
+  set sides {}
+  foreach id [list $first $second] pin [list $first_pin $second_pin] {
+    set terminal [lindex [terminals [dict get $nets $id]] $pin]
+    set free {}
+    set number 0
+    foreach option [pin_options $terminal] {
+      lassign $option start cost points
+      set shapes [piece_shapes [stack_pieces $start $points]]
+      if {[fits $shapes $id $pin $extra]} { lappend free [list $number $cost $shapes] }
+      incr number
+    }
+    lappend sides $free [llength [pin_options $terminal]]
+  }
+  lassign $sides first_free first_count second_free second_count
+  set pairs {}
+  foreach a [lrange [lsort -integer -index 1 $first_free] 0 59] {
+    keep [lindex $a 2] $first $first_pin $extra
+    foreach b [lsort -integer -index 1 $second_free] {
+      if {[fits [lindex $b 2] $second $second_pin $extra]} { lappend pairs [list [lindex $a 0] [lindex $b 0] [expr {[lindex $a 1] + [lindex $b 1]}]] }
+    }
+    remove N$first
+  }
+  set ok 0
+  foreach pair [lrange [lsort -integer -index 2 $pairs] 0 39] {
+    lassign $pair a b
+    set banned [dict create]
+    for {set number 0} {$number < $first_count} {incr number} { if {$number != $a} { dict set banned $first,$first_pin,$number 1 } }
+    for {set number 0} {$number < $second_count} {incr number} { if {$number != $b} { dict set banned $second,$second_pin,$number 1 } }
+    if {[draw $first] && [draw $second]} {
+      set ok 1
+      break
+    }
+    take_up $first
+    take_up $second
+  }
+  set banned [dict create]
+  if {!$ok} {
+    draw $first
+    draw $second
+  }
+  return $ok
+}
+
+# Where a net that was taken up finds no room after the net that took its room, or where a net is blocked only by
+# trunks taken up too often, the two sides are drawn again the other way round: the blocked net's soft drawing is
+# held as fixed metal while the nets in its way are drawn again around it, and the blocked net is then drawn into
+# the room that was held. When that fails, the stacks that its soft drawing took from the others are barred and
+# the next soft drawing is held, up to twenty times.
+proc trunk_wires::negotiate {others id} {
+  upvar #0 trunk_nets nets trunk_plans plans
+  variable banned
+  set banned [dict create]
+  set giving [lmap other $others { string cat N $other }]
+  for {set try 0} {$try < 20} {incr try} {
+    set plan [soft_plan [dict get $nets $id] $id $giving]
+    if {[lindex $plan 0] ne "ok"} break
+    lassign $plan status direction spine first last drawn
+    set shapes [list [list [expr {$direction eq "vertical" ? "M7" : "M6"}] \
+                        [spine_rect [expr {$direction eq "vertical"}] $spine $first $last]]]
+    foreach pin $drawn { lappend shapes {*}[piece_shapes [lindex $pin 2]] }
+    foreach shape $shapes { add {*}$shape hold 0 }
+    foreach other $others { take_up $other }
+    set ok 1
+    foreach other $others { if {![draw $other]} { set ok 0 } }
+    remove hold
+    if {$ok && [draw $id]} {
+      set banned [dict create]
+      return 1
+    }
+    take_up $id
+    set barred 0
+    foreach pin $drawn {
+      lassign $pin index junction pieces number pass
+      if {$pass} { dict set banned $id,$index,$number 1; incr barred }
+    }
+    if {!$barred} break
+  }
+  set banned [dict create]
+  foreach other $others { if {![dict exists $plans $other]} { draw $other } }
+  return [draw $id]
+}
+
+set trunk_undrawable [dict create]
+set trunk_steps 0
+set trunk_negotiations [dict create]
+while {[dict size $trunk_failed] && $trunk_steps < 200} {
+  set trunk_id [lindex [dict keys $trunk_failed] 0]
+  set net [dict get $trunk_nets $trunk_id]
+  set first_reason [lindex [dict get $trunk_failed $trunk_id] 1]
+  dict unset trunk_failed $trunk_id
+  incr trunk_steps
+  set plan [trunk_wires::soft_plan $net $trunk_id]
+  if {[lindex $plan 0] eq "ok"} {
+    set blockers [trunk_wires::groups_of $plan]
+    foreach other $blockers {
+      trunk_wires::take_up $other
+      dict incr trunk_wires::rips N$other
+    }
+    set names [lmap other $blockers { [dict get $trunk_nets $other] getName }]
+    puts "trunk_wires: [$net getName] ($first_reason) takes up [expr {[llength $names] ? [join $names {, }] : "no other net"}]"
+    trunk_wires::draw $trunk_id
+    foreach other $blockers {
+      if {[trunk_wires::draw $other] || ![dict exists $trunk_plans $trunk_id]} continue
+      set result [trunk_wires::negotiate [list $trunk_id] $other]
+      puts "trunk_wires: [[dict get $trunk_nets $other] getName] drawn again around [$net getName]\
+        [expr {$result ? "with its stacks held" : "without success"}]"
+    }
+    continue
+  }
+  # Blocked by trunks taken up too often: those trunks give way once more, around the net's held stacks.
+  set plan [trunk_wires::soft_plan $net $trunk_id [lmap other [dict keys $trunk_plans] { string cat N $other }]]
+  if {[lindex $plan 0] ne "ok"} {
+    dict set trunk_undrawable $trunk_id [list fail "$first_reason; with other trunks giving way: [lindex $plan 1]"]
+    continue
+  }
+  if {[dict get [dict incr trunk_negotiations $trunk_id] $trunk_id] > 3} {
+    dict set trunk_undrawable $trunk_id [list fail "$first_reason; it draws when the trunks in its way give way, but\
+      they find no room around it"]
+    continue
+  }
+  set blockers [trunk_wires::groups_of $plan]
+  set result 0
+  # A stack that runs into one stack of a single other trunk: the two are placed as a pair.
+  set contested [lsort -unique [lmap owner [lindex $plan 6] { expr {[regexp {^N\d+\.\d+$} $owner] ? $owner : [continue]} }]]
+  set soft_pins [lmap pin [lindex $plan 5] { expr {[lindex $pin 4] ? [lindex $pin 0] : [continue]} }]
+  if {[llength $blockers] == 1 && [llength $contested] == 1 && [llength $soft_pins] == 1} {
+    lassign [split [string range [lindex $contested 0] 1 end] .] other other_pin
+    set result [trunk_wires::pair_search $other $other_pin $trunk_id [lindex $soft_pins 0]]
+    puts "trunk_wires: [$net getName] ($first_reason) and [[dict get $trunk_nets $other] getName] drawn with a pair of\
+      stacks at [trunk_wires::name_of [lindex [trunk_wires::terminals $net] [lindex $soft_pins 0]]][expr {$result ? "" : ", without success"}]"
+  }
+  if {!$result} {
+    set result [trunk_wires::negotiate $blockers $trunk_id]
+    puts "trunk_wires: [$net getName] ($first_reason) drawn with its stacks held against\
+      [join [lmap other $blockers { [dict get $trunk_nets $other] getName }] {, }][expr {$result ? "" : ", without success"}]"
+  }
+}
+set trunk_undrawable [dict merge $trunk_failed $trunk_undrawable]
+
 dict for {id plan} $trunk_plans { trunk_wires::write_net [dict get $trunk_nets $id] $plan }
-set trunk_failed [dict values [dict map {id plan} $trunk_failed { string cat [[dict get $trunk_nets $id] getName] ": " [lindex $plan 1] }]]
-puts "trunk_wires: [expr {[llength $trunk_selected] - [llength $trunk_failed]}] of [llength $trunk_selected] trunk nets\
-  drawn as fixed wiring"
-foreach failure $trunk_failed { puts "trunk_wires: not drawn: $failure" }
-if {[llength $trunk_failed] && !([info exists ::env(TRUNK_KEEP_GOING)] && $::env(TRUNK_KEEP_GOING))} {
-  error "trunk_wires: [llength $trunk_failed] trunk nets could not be drawn"
+set trunk_shapes [dict create vertical 0 horizontal 0]
+dict for {id plan} $trunk_plans { dict incr trunk_shapes [lindex $plan 1] }
+puts "trunk_wires: [dict size $trunk_plans] of [dict size $trunk_nets] trunk nets drawn as fixed wiring\
+  ([dict get $trunk_shapes vertical] on a vertical M7 spine, [dict get $trunk_shapes horizontal] on a horizontal M6 spine;\
+  $trunk_steps repairs)"
+if {[dict size $trunk_undrawable]} {
+  dict for {id plan} $trunk_undrawable { puts "trunk_wires: not drawn: [[dict get $trunk_nets $id] getName]: [lindex $plan 1]" }
+  error "trunk_wires: [dict size $trunk_undrawable] trunk nets could not be drawn:\
+    [join [lmap id [dict keys $trunk_undrawable] { [dict get $trunk_nets $id] getName }] {, }]"
 }
