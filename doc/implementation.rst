@@ -671,6 +671,121 @@ every data pin at every corner (worst 69.7 ps at SS, 0.3 ps inside the limit): i
 first round refused four resizes and put 14 halfway buffers in, and left 16 nets
 above the mark for the second round, against run 15's 54.
 
+Run 16R (``runs/2026-12-24-run16R.rst``), a second clean run of the same flow,
+failed on two pins at 72.1 ps at SS, both on the net from the tree stage's delay
+cell ``hold14002`` to the inverter ``_109565_``. The second round's legalization had
+moved that inverter 5.35 um as a free neighbour, the net was routed again, and
+nothing judged it before sign-off. Two steps follow from it (commit b72e486):
+
+* A neighbour stays where it is if one of its nets is driven by a delay cell or has
+  a pin above the mark.
+* The stage judges its last round (``flow/eco_judge.tcl``). After the round's
+  reroute, final report and extraction, the judge reads the result at SS with that
+  extraction. It lists every net that the round routed again (the nets of its new,
+  resized and moved cells, and those that its route script cleared around a pin
+  without an access point) with a pin above the mark, and every pin of the block
+  above the judge's limit of 69 ps. While it lists anything, a third and then a
+  fourth round run on the last result (``scripts/eco_stage.sh``), and a round that
+  changes nothing ends the rounds. After the last round the stage fails and names
+  the pins if any pin is still above 69 ps. Rerouted nets that stay between the mark
+  and 69 ps are listed in the log, and the stage goes on.
+
+The rounds and their verdicts are tested with a stand-in for make
+(``tests/test_eco_stage.py``, in CI), and the judge on the routed gcd case
+(``make test-eco-judge``): under marks above the case's own transitions it lists
+nothing, with a mark or a limit of 1 ps it lists nets and pins, and without its list
+of rerouted nets or its parasitics it fails.
+
+Run 17 (``runs/2026-12-24-run17.rst``), the first clean run with the judge, needed
+three rounds. After the second, the judge read ``net275`` at 92.7 ps at the far end
+of a 19.5 fF wire from the repair buffer ``wire284`` (26.6 ps at the driver, 43.4 ps
+of driver slack). It is a guarded net, so each round sized its driver three steps up
+(``BUFx3`` to ``BUFx24`` over three rounds), and the third round's reroute took it
+under the mark. Sign-off then read 68.26 ps as its worst data transition at SS, the
+judge's own figure, and passed every item but the RTL comparison. Sizing a driver
+does little for a net whose delay sits in its wire. A halfway buffer for a guarded
+net whose driver's own transition is within the mark was written and tried on the
+gcd case only, and is not in the flow.
+
+Marks. The judge's limit and the repair's mark are set as follows:
+
+* The flow's extraction of the last round and sign-off's extraction are the same. On
+  run 17's signed database the two SPEF files differ only in their date line, and the
+  worst transition of each of the 5,377 data nets above 50 ps is the same to 0.001 ps
+  in both (``scripts/extraction_spread.py``). The judge's reading of the worst pin
+  (68.26 ps, ``_109503_/A``) is sign-off's in both modes. The limit of 69 ps keeps
+  1 ps for what the judge does not read: the shift mode's constraints, which read
+  the same worst pins as the functional mode in runs 16R and 17, and a later change
+  of either extraction.
+* The spread between runs does not enter the limit, because the judge reads the
+  database that sign-off reads. It is large: the worst data transition at sign-off
+  was 69.68 ps in run 16, 72.11 ps in run 16R (a net that no round judged) and 68.26
+  ps in run 17, and the first round opened with 196, 200 and 190 nets above the
+  mark.
+* The mark of 63 ps (90% of the limit) chooses the nets that a round repairs, and
+  must leave room for what the reroute does to them. In run 17 the second round found
+  16 nets above it after the first (run 16: 16), the judge found one of the 42 nets
+  that the second round rerouted above it, and none of the 19 that the third
+  rerouted. A smaller mark would repair more nets in each round, each of them
+  rerouted and so open to the same change.
+
+Repeatability
+-------------
+
+Two runs are compared by a fingerprint of each stage (``scripts/fingerprint.py``,
+written by ``make signoff`` to ``build/flow/fingerprint.txt``). It holds the
+synthesized netlist's md5 without its source attributes, the cell count and area,
+and for every step of every flow variant the first 20 hex digits of the SHA-1 of its
+database (ORFS prints them at the end of each log), its time and peak memory, and
+its key lines: HPWL, buffers inserted and cells resized, the tree builder's delay
+buffers, the transition and balance steps, global route wire and vias, detailed
+route violations by iteration, and the ECO rounds' opening, closing and judge lines.
+``fingerprint.py --compare A B`` lists the blocks in which two runs differ, time and
+memory aside.
+
+We ran the flow of commit ce9e5d1 (release 1.1's flow files) from one input several
+times at ``NUM_CORES=12`` on one 15-core machine, beside other runs:
+
+* Synthesis writes each cell's source file into a ``src`` attribute, with the
+  checkout's folder in it, so the netlist's md5 follows the folder (run 16R
+  c4c12fd5, another checkout 5ea4c540). Without those attributes, syntheses in
+  three folders at 2 and 12 threads gave one netlist (c5690e09), and the databases
+  of the floorplan and placement steps carry no folder: two checkouts gave the same
+  SHA-1 at every step up to detailed placement.
+* The tree step (``4_1_cts``) does not repeat. Four runs from the same placed
+  database gave four database checksums, with identical logs. The DEF written from
+  two of them is the same byte for byte, and so is the DEF of two runs after the
+  tree's repair (``4_cts``), so the design is the same. What differs is the order of
+  objects in the database: after the repair, 266 nets and 240 instances of the same
+  names, masters, places and connections sit at other identifiers (the repair buffer ``wire13295`` is instance 99677 in one
+  and 108434 in the other), and the 277 bytes that differ between two of the files read
+  as such identifiers.
+* Global routing run twice from one tree database gave the same guides (one md5 of
+  ``route.guide``) and the same DEF, though again two database checksums, since its
+  repair steps reorder objects as well. From the two tree databases with identical
+  DEF it gave different guides: one via more in one of them (GRT-0197, 673,199
+  against 673,198 vias at pins; 881,730 against 881,729 in all), with the same wire
+  length (765,767 um) and the same repair counts after it. So the router reads the
+  object order, and the tree step's order changes the routing.
+* Run 17 (commit b72e486, same flow up to the ECO stage) routed globally like one of
+  these (673,199 vias at pins), and its detailed route had 24,190 violations after
+  the first iteration, against run 16R's 24,576.
+* Detailed placement HPWL (508,048.6 um, 531,867.0 um legalized), the tree builder's
+  six delay buffers, the HPWL after the tree (527,455.2 and 540,314.4 um) and the
+  balance step's first round on ``clk`` (10,823 sinks, 374.3 to 509.4 ps, target
+  493.9 ps) of these runs equal run 16R's, which ran on another machine of the same
+  kind.
+
+Run 16's logs were not kept, so the step at which it and run 16R parted cannot be
+named. The tree step's object order is a cause that fits: it changes which
+identifier each net has, the routers then take the nets in another order, and the
+small differences grow through detailed routing and the ECO stage, whose first
+round opened at setup 17.1 ps, hold 6.3 ps and 196 nets above the mark in run 16,
+and at 18.0 ps, 5.7 ps and 200 nets in run 16R. The flow does not repeat at a fixed
+thread count from the tree step on, so the stage is made safe against the spread
+instead: the ECO stage's judge reads the database that the sign-off reads, whatever
+path a run took to it (ECO stage).
+
 Sign-off build
 --------------
 
@@ -791,6 +906,33 @@ router's own patches), which leaves out a few hundredths of a square micron of p
 The DEF lists the wires under ``+ FIXED``, and the GDS is streamed from it like any
 routed net, so DRC and LVS see them. The sign-off's routing check runs the router's
 checker with fixed wires included.
+
+Attempt 5
+~~~~~~~~~
+
+Attempt 5 (``runs/2026-12-24-clock-layers-attempt5.rst``) drew today's tree, 455
+trunk nets, on the globally routed database of commit ce9e5d1's flow, and changed the
+drawing in three ways:
+
+* Each net's spine runs along the longer spread of its pins: a vertical M7 spine with
+  M6 branches, or a horizontal M6 spine with M7 ribs, each layer in its preferred
+  direction, and a later pin may join an earlier pin's limb. The drawn trunks carry
+  12,440.6 um of wire against the router's 11,564.8 um on run 17 (7.6% more;
+  attempt 4's shape gave 23.7% more on the same input).
+* A net that finds no room at a pin (in eight of nine cases the stack of another
+  trunk at a pin of the same or the next cell had taken the only way up to M6) is
+  drawn again after the nets in its way are taken up, or around them, or with the
+  two stacks chosen as a pair. All 455 nets were drawn, and a net that still finds
+  no room stops the script with its name.
+* Every wire, via and patch is its own path that starts with a point, as the router
+  writes its own wiring. The detailed router reads a path that steps down through
+  more than one via with its later wires one layer too high, which explains
+  attempt 4's DRT-0206 (read from the router's public source). With the new paths a
+  detailed route of the trunk nets and their cells ended with 0 violations and no
+  DRT-0206, and the trunk shapes were unchanged by it.
+
+The full route with every other net, and the drawing's place in the flow, are still
+to come, so the clock-layer rule stays pending.
 
 Trial
 ~~~~~

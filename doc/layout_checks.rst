@@ -420,3 +420,52 @@ Known weaknesses
   lie below it.
 * The check reads ``constraints/ofe_func.sdc`` unless ``CHECK_SDC`` names another
   file, not the SDC written beside the database.
+
+ECO judge
+---------
+
+The ECO stage judges its own last round before the sign-off reads it
+(``flow/eco_judge.tcl``, implementation notes, ECO stage). The judge loads the
+round's database, its SDC and the flow's extraction of it at SS, and writes
+``eco_judge.txt`` beside them with one line for each rerouted net that has a pin
+above the mark (63 ps for data nets, 38 ps for clock nets) and one for each pin of
+the block above the limit (69 ps). An empty file means the round passes. The stage
+script reads the file, runs the next round or fails. A missing input (database,
+SDC, parasitics, the list of rerouted nets) or a net of that list that the timer
+does not know stops the judge with an error, and the stage fails with it.
+
+Test cases
+~~~~~~~~~~
+
+``make test-eco-judge`` runs the judge on the routed gcd case (``trunk``), whose
+parasitics it extracts with the platform's rules, with every signal net of the
+case listed as rerouted, and with a net name that is not in the database:
+
+=====================================================  ==========================
+case                                                   expected result
+=====================================================  ==========================
+marks of 300 ps, above the case's own transitions      empty verdict, exit 0
+mark of 1 ps                                           a line for rerouted nets
+limit of 1 ps                                          a line for pins
+no list of rerouted nets                               error
+no parasitics                                          error
+=====================================================  ==========================
+
+All five gave the expected result at commit b72e486 (the unknown net is skipped, so
+the count line reads one net fewer in the result than in the list). The stage's
+rounds are tested with a stand-in for make (``tests/test_eco_stage.py``, part of
+``make script-tests`` and so of CI): a passing second round, a third round after a
+rerouted net above the mark, a failure after the fourth round with a pin above the
+limit, rerouted nets under the limit listed and passed, a round that changes
+nothing ending the rounds, a judge that writes no verdict, and a failing round.
+With the stage's final ``exit 1`` changed to ``exit 0``, two of its seven cases
+failed, as they should.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The judge reads SS only, with the flow's extraction. Sign-off's extraction and the
+  faster corners are not read; the limit's 1 ps allows for the first.
+* A rerouted net between the mark and the limit passes after the fourth round.
+* The gcd case's transitions reach about 145 ps at SS, so its passing case needs
+  marks above that and does not test the block's own marks.

@@ -1,6 +1,17 @@
 Releases
 ========
 
+After release 1.1
+-----------------
+
+No release has been made since 1.1. Run 17 (``runs/2026-12-24-run17.rst``, commit
+b72e486) is a clean ``make signoff`` with the ECO stage's judge and ended SIGNOFF
+OPEN on the ``tool:`` row alone (worst data transition 68.3 ps at SS, setup +14.8 ps,
+hold +14.2 ps), with ``--release`` failing on ``rtl`` alone. It has run once from its
+commit, and the flow does not repeat from the tree step on (implementation notes,
+Repeatability), so its verdict is not yet shown to repeat. The next release is to
+carry the trunk drawing of attempt 5 in the flow as well, if its full route passes.
+
 Release 1.1
 -----------
 

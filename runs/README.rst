@@ -368,3 +368,23 @@ area from the stage's report.
      - 0 router
      - 15,031
      - ``2026-12-24-run16R.rst``
+   * - run 17, make signoff from a clean clone with the ECO stage's judge
+     - b72e486
+     - ECO variant in three rounds; sign-off (SIGNOFF OPEN: rtl, tool row; --release FAIL on rtl), own checks, views
+     - +14.8 (extracted, func SS)
+     - 0
+     - +14.2
+     - 0
+     - 0 router; deck passes
+     - 15,030
+     - ``2026-12-24-run17.rst``
+   * - clock-layer rule, attempt 5, drawing on ce9e5d1's global route
+     - 71b0d85
+     - drawing of 455 trunk nets; trunk-only detailed route
+     -
+     -
+     -
+     -
+     - 0 router (trunk nets alone)
+     -
+     - ``2026-12-24-clock-layers-attempt5.rst``

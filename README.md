@@ -10,10 +10,10 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-23-run16.png)
+![routed layout](runs/2026-12-24-run17.png)
 
-The picture is run 16's signed database (ECO variant, built from commit 58f5b5c;
-record `runs/2026-12-23-run16.rst`), coloured by unit, with combinational cells
+The picture is run 17's signed database (ECO variant, built from commit b72e486;
+record `runs/2026-12-24-run17.rst`), coloured by unit, with combinational cells
 attributed to the unit whose registers they feed.
 
 **Not signed off.** Run 16 is `make signoff` from a clean checkout of commit
@@ -38,36 +38,50 @@ hold 5.7 ps and 200 nets above the mark, against run 16's 17.1, 6.3 and 196). So
 statement above, that `make signoff` of the released commit ends SIGNOFF OPEN on the
 `tool:` row alone, held for run 16 and not for run 16R.
 
+**Run 17** is `make signoff` from a clean checkout of commit b72e486, whose ECO stage
+keeps neighbours of delay-cell nets in place and judges its last round on its own
+extraction, running more rounds while the judge lists nets (implementation notes, ECO
+stage). Its sign-off ends SIGNOFF OPEN with only the RTL comparison open on its
+`tool:` row, `--release` fails on `rtl` alone, and the own checks are as in run 16
+(clock-layer report 1,460 problems, floorplan OPEN rows). The judge stopped one net at
+92.7 ps after the second round, and the third round cleared it; the worst data
+transition at sign-off is 68.3 ps at SS, setup +14.8 ps, hold +14.2 ps. Run 17 is
+not a release: it has run once from its commit. The flow does not repeat from the tree
+step on (implementation notes, Repeatability: the step writes the same design with its
+objects in another order each time, and global routing follows that order), so
+`make signoff` writes a fingerprint of every stage (`build/flow/fingerprint.txt`,
+`scripts/fingerprint.py --compare` for two runs).
+
 ## Targets and measured results
 
-| target | limit | run 16 (58f5b5c) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
-|---|---|---|---|---|
-| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +8.9 ps (func), extracted | +11.4 ps | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +14.1 ps worst | +2.1 ps (FF) | +8.7 ps (FF) |
-| AHB-Lite clock | 2.5 ns | met (within the setup figure) | met | met |
-| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | 405 pins over at SS, 50 at TT, 29 at FF, worst 68.4 ps (`make clock-slew` on its database) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
-| port skew at port registers | sign-off `clocks`, 50 ps | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | pass | 16.4 ps |
-| max transition, data | 70 ps | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | met at every corner | 32 pins over |
-| static IR drop | <= 2% per rail | pass (sign-off `ir`) | pass | VDD 0.78%, VSS 0.94% |
-| DRC, LVS | clean | pass | pass | pass |
-| RTL against the final netlist | pass | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
-| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
-| clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
-| SLVT share | <= 25% of cells | 2.8% of logic cells | 2.9% | 2.7% |
-| outline | L, 3:2, top-right quarter notched, 52% start | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
-| cells | <= 100,000 | 94,739 at synthesis | 94,739 | 95,348 |
-| bench, mutants, coverage | pass | pass (sign-off) | pass | pass |
-| scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass |
-| no assertion before reset, random start | eight seeds | all pass (`make random-start`, in CI) | all pass | all pass |
+| target | limit | run 17 (b72e486) | run 16 (58f5b5c) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
+|---|---|---|---|---|---|
+| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +11.4 ps | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +14.2 ps worst | +14.1 ps worst | +2.1 ps (FF) | +8.7 ps (FF) |
+| AHB-Lite clock | 2.5 ns | met | met (within the setup figure) | met | met |
+| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | 405 pins over at SS, 50 at TT, 29 at FF, worst 68.4 ps (`make clock-slew` on its database) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
+| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | pass | 16.4 ps |
+| max transition, data | 70 ps | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | met at every corner | 32 pins over |
+| static IR drop | <= 2% per rail | pass (1.61%) | pass (sign-off `ir`) | pass | VDD 0.78%, VSS 0.94% |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| RTL against the final netlist | pass | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
+| layers | signals M1 to M7, power on M8 and M9 | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,460 problems on 455 trunk nets (open; attempt 5 draws all 455 with none, not yet routed with the rest) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
+| clock tree as drawn | pin buffer, root at the inner corner, three trunks | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
+| SLVT share | <= 25% of cells | not counted | 2.8% of logic cells | 2.9% | 2.7% |
+| outline | L, 3:2, top-right quarter notched, 52% start | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
+| cells | <= 100,000 | 94,739 at synthesis | 94,739 at synthesis | 94,739 | 95,348 |
+| bench, mutants, coverage | pass | pass (sign-off) | pass (sign-off) | pass | pass |
+| scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass | all eight pass |
+| no assertion before reset, random start | eight seeds | in CI | all pass (`make random-start`, in CI) | all pass | all pass |
 
-Clock figures of run 16 (`scripts/clock_report.tcl` on the signed database with
-sign-off's parasitics; the integration notes give the views' latencies): `clk` insertion
-430.8 to 487.2 ps with 56.4 ps of skew at SS, 321.9 to 371.0 ps with 49.1 ps at TT
-and 259.6 to 304.9 ps with 45.3 ps at FF; `hclk` 204.6 to 213.6 ps with 9.0 ps at
-SS, 156.7 to 163.5 ps with 6.8 ps at TT and 129.5 to 135.5 ps with 6.0 ps at FF.
-Run 15 had 57.1 ps of skew on `clk` at SS, run 13 125.6 ps.
+Clock figures of run 17 (`scripts/clock_report.tcl` on the signed database with
+sign-off's parasitics): `clk` insertion 431.0 to 487.3 ps with 56.3 ps of skew at SS,
+322.1 to 371.3 ps with 49.1 ps at TT and 259.8 to 304.9 ps with 45.1 ps at FF; `hclk`
+203.9 to 213.5 ps with 9.6 ps at SS, 155.9 to 163.2 ps with 7.2 ps at TT and 128.8 to
+134.7 ps with 5.9 ps at FF. Run 16 had 56.4 ps of skew on `clk` at SS; the integration
+notes give release 1.1's views' latencies. Run 15 had 57.1 ps of skew on `clk` at SS, run 13 125.6 ps.
 
 ## What is closed and what is open
 
@@ -91,7 +105,11 @@ in run 15 by the clock balance step after the transition step (implementation
 notes, Clock balance; `runs/2026-12-23-run15.rst`). Closed since run 15: data
 transitions, met at every corner in run 16 (worst 69.7 ps at SS, 0.3 ps inside the
 limit) by the ECO stage's refused resizes and halfway buffers (implementation notes,
-ECO stage; `runs/2026-12-23-run16.rst`).
+ECO stage; `runs/2026-12-23-run16.rst`). Closed since run 16: the ECO stage judges
+its own last round and fails naming any pin that it would hand over the limit, and
+an unchanged neighbour of a delay-cell net stays in place (run 17, tested by
+`tests/test_eco_stage.py` in CI and `make test-eco-judge`); every run writes a
+fingerprint of its stages.
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
@@ -108,24 +126,31 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   below the trunks spread more, so the stock tree is kept
   (`runs/2026-12-22-clock-tree-trials.rst`); the strong buffer at each clock pin is
   built since commit 362dbb7;
-- the clock-layer rule at the pins, after four attempts: run 16 has 1,434 problems
+- the clock-layer rule at the pins, after five attempts: run 17 has 1,460 problems
   on 455 trunk nets (the balance step's delay buffers add short trunk nets). The detailed router draws pin landings and M5 jogs below M6
   even with no other signal wire (attempt 3). Attempt 4 drew the trunk nets as
   fixed wiring by script (`scripts/trials/trunk_wires.tcl`): the drawing alone left
   one problem (a net it could not draw) with 99.2% of the trunk wire on M6 and M7,
   but the full route stopped with DRT-0206 because the router misread the branch
-  paths, and the corrected drawing has not been routed
-  (`runs/2026-12-23-clock-layers-attempt4.rst`);
+  paths (`runs/2026-12-23-clock-layers-attempt4.rst`). Attempt 5 draws all 455 of
+  today's trunk nets with no problem on them, 7.6% more trunk wire than the router,
+  each segment its own path, and a detailed route of the trunk nets alone read them
+  without DRT-0206 and left them unchanged; the route with every other net and the
+  drawing's place in the flow are still to come
+  (`runs/2026-12-24-clock-layers-attempt5.rst`);
+- repeatability: two clean runs of one commit part at the tree step, whose database
+  holds the same design with its objects in another order each time (implementation
+  notes, Repeatability); the ECO stage's judge makes the sign-off's transition
+  verdict independent of that spread, but no commit has yet been run clean twice
+  with the same verdict;
 - M8 supply straps, after three grids;
-- utilization after routing, after three attempts: 65.6% in run 16 (best 65.3%,
+- utilization after routing, after three attempts: 65.6% in runs 16 and 17 (best 65.3%,
   run 11 and pass 12a) against 65%; the repair after global routing at its 10%
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 963a1b7 with
-an empty HOME in 9 minutes (548 s), and on 58f5b5c in 777 s beside run 16; later commits
-change only this line. The figures in the tables come from run 16 (commit 58f5b5c) unless a column names
-another run.
+CI (`.ci/run`, which calls `make ci`) has not yet run on this commit. The figures in
+the tables come from run 17 (commit b72e486) unless a column names another run.
 
 ## Using the repository
 
@@ -155,4 +180,5 @@ with KLayout's module (`$PYTHON_EXE`) for the pictures and the GDS read-back.
 files. Detailed routing needs about 35 GB of memory. The release run took 1 hour 50
 minutes with `NUM_CORES=12 SIGNOFF_JOBS=7`; run 13 took 2 hours 5 minutes with the
 same settings, beside a `--release` sign-off, run 15, with the second ECO round,
-2 hours 51 minutes, its first 40 minutes on a shared machine, and run 16 3 hours 22 minutes.
+2 hours 51 minutes, its first 40 minutes on a shared machine, run 16 3 hours 22 minutes, and
+run 17, whose ECO stage ran three rounds, 4 hours 2 minutes on a machine shared for its first two hours.
