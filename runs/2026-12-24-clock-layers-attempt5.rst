@@ -325,3 +325,30 @@ Not run or not checked
   time; neither ran short of memory.
 * The test block exercises the drawing's normal path and its stop on a blocked pin,
   not its repair steps, which only the full database exercised.
+
+Full route with every other net
+-------------------------------
+
+After run 17's sign-off, the drawn database (the drawing on ce9e5d1's
+``5_1_grt.odb``, every other net with its global-route guides) was routed by
+``detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5`` at 12
+threads, the flow's arguments, with the machine otherwise idle but for a CI run:
+
+=========================================  ==========================  ======================
+figure                                     drawn trunks, full route    run 17, routed (base)
+=========================================  ==========================  ======================
+violations, first iteration                24,982                      24,190
+violations at the end                      0 (eighth iteration)        0
+run time, peak memory                      46 min 49 s, 33.1 GB        48 min 48 s, 34.3 GB
+total wire                                 599,666 um                  not compared
+trunk shapes before and after the route    identical (36,733 lines)    not applicable
+clock-layer report                         PASS, 455 trunk nets        FAIL, 1,454 problems
+pin accesses, longest segment              2,380, 0.108 um             813, 0.144 um
+=========================================  ==========================  ======================
+
+The report's line: ``clock_layers: PASS (455 trunk nets on M6 and M7 apart from 2380
+pin accesses)``. Not run on this routed trial: fill, the final report, a GDS, the
+sign-off's ``routing``, ``drc`` and ``lvs`` items, extraction at SS, TT and FF,
+``make clock-slew``, skew and the repair of setup and hold; the ECO stage's redraw.
+The run 17 column's first-iteration count is from a different global route of the
+same flow (implementation notes, Repeatability).

@@ -135,8 +135,10 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   paths (`runs/2026-12-23-clock-layers-attempt4.rst`). Attempt 5 draws all 455 of
   today's trunk nets with no problem on them, 7.6% more trunk wire than the router,
   each segment its own path, and a detailed route of the trunk nets alone read them
-  without DRT-0206 and left them unchanged; the route with every other net and the
-  drawing's place in the flow are still to come
+  without DRT-0206 and left them unchanged. A full detailed route of that drawing
+  with every other net ended with 0 violations, the trunk shapes unchanged, and the
+  clock-layer report PASS on it; its sign-off items, timing and the drawing's place
+  in the flow are still to come
   (`runs/2026-12-24-clock-layers-attempt5.rst`);
 - repeatability: two clean runs of one commit part at the tree step, whose database
   holds the same design with its objects in another order each time (implementation
