@@ -272,7 +272,7 @@ ECO_FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DE
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # The stage is a file rule on the routed database, so that make signoff runs it once for each routed database.
 ECO_INPUTS = $(ECO_IN)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/eco_pin_nets.tcl scripts/eco_route.sh \
-             flow/eco_judge.tcl scripts/eco_stage.sh
+             flow/eco_judge.tcl scripts/eco_stage.sh flow/trunk_wires.tcl scripts/clock_layers.tcl
 $(ECO_OUT)/6_final.odb: $(ECO_INPUTS)
 	$(MAKE) --no-print-directory eco
 # The repair's mark for data transitions, and the judge's limit, both in ps (implementation notes, ECO stage).

@@ -399,6 +399,9 @@ Routing and finishing
 
 * Signals on M2 to M7. ``flow/pre_grt.tcl`` gives the global router M6 and M7 for
   clock nets that reach no register.
+* Before detailed routing, ``flow/trunk_wires.tcl`` draws every clock trunk net as
+  fixed wiring on M6 and M7 with one via stack at each pin, and the detailed router
+  routes around it (Clock trunk wiring drawn by script, below).
 * The final step deletes every obstruction before it writes the DEF, and stops on
   the notch's system-reserved ones (ODB-1111). ``flow/pre_final.tcl`` keeps those.
 * The filler placer fills beside each threshold voltage with its own fillers, so
@@ -805,7 +808,14 @@ its variables.
 Clock trunk wiring drawn by script
 ----------------------------------
 
-This is the plan of the clock-layer rule's attempt 4 (``runs/2026-12-23-clock-layers-attempt4.rst``), which is not in the flow. Its review findings are rows I12 to I18 of the design review.
+The drawing is ``flow/trunk_wires.tcl``. The route stage sources it after global
+routing and its repair, before detailed routing (``PRE_DETAIL_ROUTE_TCL``), and the
+ECO stage's reroute sources it before its own detailed routing (below, The drawing in
+the ECO stage). It began as the clock-layer rule's attempt 4
+(``runs/2026-12-23-clock-layers-attempt4.rst``) and took its present form in attempt 5
+(below). The review findings on attempt 4 are rows I12 to I18 of the design review.
+The subsections up to Extraction and LVS describe attempt 4's plan; where attempt 5
+changed it, its subsection says so.
 
 The clock trunks of the block are 199 nets from the ports ``clk`` and ``hclk`` down to
 the inputs of the last buffer level, with 1,864 pins between them (at most 25 on one
@@ -822,8 +832,13 @@ Access points
 
 The global route step runs ``pin_access``, and its access points are stored in the
 database. ``dbITerm getPrefAccessPoints`` returns one preferred point for each of the
-1,862 cell pins of run 12's trunk nets, in the master's coordinates (we apply the
-instance's transform). Each lies on an M1 track and an M2 track, so a ``VIA12`` can
+1,862 cell pins of run 12's trunk nets, as an offset from the instance's origin in the
+instance's own orientation. Attempts 4 and 5 mirrored the offset again for cells in
+``MX`` rows, which put the stack half an M2 pitch off its track, and outside the pin's
+M1 shape for 18 of 4,431 pins with access points (the first 3,000 cells named
+``clk*`` in ce9e5d1's globally routed database); the drawing in
+the flow takes the offset as it is and uses a point only where it lies inside the
+pin's shape, since a resized cell keeps its old master's point (design review I15). Each lies on an M1 track and an M2 track, so a ``VIA12`` can
 stand on it. A clock gate's pins have M2 shapes as well, and there the stack starts
 with a ``VIA23`` on the M2 shape, since a ``VIA12`` at the access point breaks M1
 spacing to the cell's own metal. Where the stack from the preferred point is blocked,
@@ -893,8 +908,36 @@ ordinary (not special) nets. In this build:
 The ECO stage clears the wires of every net of a resized or new cell, which includes
 trunk nets where the stage sizes up a clock buffer or adds the port buffers, and its
 route script can clear nets around a pin without an access point (DRT-1231). Those
-trunks would then be routed by the routers. The drawing must therefore run again in
-the ECO's route session, on every trunk net without a wire, before ``detailed_route``.
+trunks would then be routed by the routers, so the drawing runs again in the ECO's
+route session, on every trunk net without a wire, before ``detailed_route``.
+
+The drawing in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_route.tcl`` sources the drawing after it has cleared the nets of its list.
+The drawing selects every trunk net without fixed wiring (the trunks that the repair
+cleared or created) and leaves the others as they are; with none to draw it says so
+and returns. The wires of every other net are read into its index and kept clear of,
+so a drawn trunk never touches routed metal. With 20 nets or fewer to draw, only the
+nets whose pins come within 10 um of a region are read, each region being a drawn
+net's pin box widened by 21 um (a spine lies within 20 um of its pins' median, and
+its stacks and limbs between the spine and the pins).
+
+Among routed wires a trunk net did not draw at first. On the trial's routed database
+(attempt 5's full route), the ECO stage's clock size step of run 17 was repeated by
+hand (``clkbuf_leaf_157_u_velocity.gated_clk`` from ``BUFx8`` to ``BUFx10``, both its
+nets' wires cleared), and the drawing stopped on ``ofe_clock_split_13_net``: "no way
+up to M6 from ``clkbuf_leaf_153_u_velocity.gated_clk/A``", a pin that had not moved
+and whose old stack had just been cleared. The router packs signal wires up to its
+own spacing around a drawn stack, and the drawing keeps the technology LEF's wider
+end-of-line keep-out, so the stack's old room no longer counts as free. The drawing
+therefore first clears the routed wires of every signal net with a shape on M2 to M6
+within 0.2 um of the cell of a pin to draw (185 nets in that case, 304 at 0.5 um),
+and the router routes them again after the drawing. Their names go into the route
+script's list of cleared nets, which a repeated attempt clears again before the
+drawing and which the ECO stage's judge reads among the rerouted nets. With that the
+net was drawn (27 s for the whole drawing session). A trunk net that still finds no
+room stops the stage with its name.
 
 Extraction and LVS
 ~~~~~~~~~~~~~~~~~~
@@ -931,8 +974,11 @@ drawing in three ways:
   detailed route of the trunk nets and their cells ended with 0 violations and no
   DRT-0206, and the trunk shapes were unchanged by it.
 
-The full route with every other net, and the drawing's place in the flow, are still
-to come, so the clock-layer rule stays pending.
+The full route of the drawn trunks with every other net ended with 0 violations,
+the trunk shapes unchanged and the clock-layer report passing on all 455 trunk nets
+(attempt 5's record). The drawing is in the route stage and the ECO stage's reroute
+from the commit that follows that record, and the clock-layer rule is no longer
+pending; the run that judges it is recorded in ``runs/``.
 
 Trial
 ~~~~~

@@ -128,8 +128,10 @@ No routed database of the block exists yet. ``make layout-cases``
 (``tests/build_layout_cases.sh``) builds two small ones under ``build/layoutchk``:
 the flow's gcd example on the block's L outline (22.68 x 15.12 um, notch above
 ``y`` = 7.56 um right of ``x`` = 11.34 um) with the block's supply grid, routed once
-with the block's clock layer hook (``trunk``) and once with the platform's clock
-layers, M4 to M7 (``stock``). Each takes about three minutes on four threads. The
+with the block's clock layer hook and its trunk drawing before detailed routing
+(``trunk``, ``flow/trunk_wires.tcl`` as ``PRE_DETAIL_ROUTE_TCL``, as in the block's
+route stage) and once with the platform's clock layers, M4 to M7, where the router
+draws the trunks (``stock``). Each takes about three minutes on four threads. The
 runs stop after routing, which is all the checks read. (The block's own flow gets
 past the final step's deletion of the notch's system-reserved obstructions,
 ODB-1111, through ``flow/pre_final.tcl``; the test cases do not need it.)
@@ -149,7 +151,7 @@ and exits 1. ``--work`` names the folder for the edited copies.
      - expected
    * - ``make test-clock-layers``
      - ``trunk`` as built
-     - PASS (a listed miss, see below)
+     - PASS
    * -
      - ``stock`` as built
      - FAIL
@@ -200,10 +202,6 @@ line alone and not the exit code.
 Known weaknesses
 ----------------
 
-* The ``trunk`` case as routed does not meet pin access: the flow's clock layer
-  hook leaves four problems on ``clk`` and ``clknet_0_clk`` (segments of 0.20 to
-  0.42 um on M1 to M5, and one piece at ``clkbuf_0_clk/Y`` with six vias), so the
-  test's first line stays a miss until the trunks are routed to the rule.
 * Run 7's routed database fails pin access: 1,018 problems on its 204 trunk nets
   (568 segments beyond the landing pads, 349 pieces that are not one via stack, the
   rest M5 jogs away from pins and two unrouted nets), against 797 pin accesses that
@@ -366,8 +364,9 @@ cause. It passed 12 of 12 on 23 December 2026, in about three minutes.
    * - input
      - expected
      - outcome
-   * - ``trunk`` with its own parasitics (worst 38.00 ps at SS on a leaf, 25.41 ps
-       at TT, 19.24 ps at FF, 49 pins on 6 nets)
+   * - ``trunk`` with its own parasitics (worst 37.69 ps at SS on a leaf, 25.11 ps
+       at TT, 18.89 ps at FF, 49 pins on 6 nets; with the drawn trunks, before them
+       38.00, 25.41 and 19.24 ps)
      - PASS
      - PASS
    * - the TT file missing
@@ -451,7 +450,8 @@ no list of rerouted nets                               error
 no parasitics                                          error
 =====================================================  ==========================
 
-All five gave the expected result at commit b72e486 (the unknown net is skipped, so
+All five gave the expected result at commit b72e486, and again on the case built
+with the drawn trunks (the unknown net is skipped, so
 the count line reads one net fewer in the result than in the list). The stage's
 rounds are tested with a stand-in for make (``tests/test_eco_stage.py``, part of
 ``make script-tests`` and so of CI): a passing second round, a third round after a

@@ -92,6 +92,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(OFE_ROOT)/flow/pre_grt.tcl
+# The clock trunk nets are drawn as fixed wiring on M6 and M7 after global routing and its repair, before detailed
+# routing, which routes around them (implementation notes, Clock trunk wiring drawn by script).
+export PRE_DETAIL_ROUTE_TCL = $(OFE_ROOT)/flow/trunk_wires.tcl
 
 # FINISH
 # The filler placer fills beside each threshold voltage with its own fillers, and the platform lists only LVT ones

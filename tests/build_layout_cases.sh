@@ -40,10 +40,12 @@ keep_if_same "$cases/pins.tcl" || true
 # CONFIGURATION
 # The flow's gcd example, its config.mk copied and given the block's L outline (15.12 um high, as a multiple of
 # 1.08 um must be) and supply grid, and leaf clusters of 8 flops so that the tree has buffers above its leaves.
-# The "trunk" case also takes the block's clock layer hook; the "stock" case keeps the platform's clock layers.
+# The "trunk" case also takes the block's clock layer hook and its trunk drawing before detailed routing; the
+# "stock" case keeps the platform's clock layers and lets the router draw the trunks.
 # The flow does not follow changes to its configuration, so a case whose copy changes is rebuilt from scratch.
 # The checksum of the hooks and pins that the cases use goes into the copy for the same reason.
-hooks=$(cat "$root/flow/floorplan.tcl" "$root/flow/pdn.tcl" "$root/flow/pre_grt.tcl" "$cases/pins.tcl" |
+hooks=$(cat "$root/flow/floorplan.tcl" "$root/flow/pdn.tcl" "$root/flow/pre_grt.tcl" "$root/flow/trunk_wires.tcl" \
+  "$root/scripts/clock_layers.tcl" "$cases/pins.tcl" |
   md5sum | cut -d' ' -f1)
 write_config() {
   local variant=$1
@@ -66,6 +68,7 @@ EOF
     cat >> "$config.new" <<EOF
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $root/flow/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $root/flow/trunk_wires.tcl
 EOF
   fi
   if ! keep_if_same "$config"; then

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SCRIPT = ROOT / "scripts/trials/trunk_wires.tcl"
+SCRIPT = ROOT / "flow/trunk_wires.tcl"
 CHECK = ROOT / "scripts/clock_layers.tcl"
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 

@@ -1,7 +1,14 @@
+# CLOCK TRUNK WIRING
+# Draws every clock trunk net as fixed wiring on M6 and M7, with one via stack at each pin (implementation notes,
+# Clock trunk wiring drawn by script). The route stage sources it after global routing and its repair, before
+# detailed routing (PRE_DETAIL_ROUTE_TCL), and the ECO stage's reroute sources it before its detailed routing, where
+# it draws again every trunk net whose wiring the stage cleared or that the stage created, clear of the routed
+# wires. A trunk net that it cannot draw stops it with the net's name.
+#
 # TRUNK NETS
 # The trunk nets are taken from the clock-layer report's own code, up to its landing checks, so that the nets drawn
 # here are exactly the nets it judges.
-set trunk_report [file join [file dirname [info script]] .. clock_layers.tcl]
+set trunk_report [file join [file dirname [info script]] .. scripts clock_layers.tcl]
 set trunk_stream [open $trunk_report]
 set trunk_code {}
 foreach line [split [read $trunk_stream] \n] {
@@ -312,16 +319,29 @@ proc trunk_wires::load_fixed {ids} {
 }
 
 # Wires of the nets that are not drawn here (signal nets after routing, trunks drawn before), so that a trunk drawn
-# again in the ECO stage keeps clear of them.
-proc trunk_wires::load_wires {drawn} {
+# again in the ECO stage keeps clear of them. With regions given ({x0 y0 x1 y1} in database units), only the nets
+# whose pins come within 10 um of a region are read: a net's spine lies within 20 um of its pins' median and its
+# stacks and limbs between the spine and the pins, so each region is its pins' box widened by 21 um.
+proc trunk_wires::load_wires {drawn {regions {}}} {
   variable block
   set kept {M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
   set count 0
+  set reach 10000
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $drawn $net]} continue
+    if {[llength $regions]} {
+      set box [$net getTermBBox]
+      set near 0
+      foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {[$box xMin] - $reach <= $x1 && [$box xMax] + $reach >= $x0 &&
+            [$box yMin] - $reach <= $y1 && [$box yMax] + $reach >= $y0} { set near 1; break }
+      }
+      if {!$near} continue
+    }
     set owner wire:[$net getName]
     $paths begin [$net getWire]
     while {[$paths getNextPath $path]} {
@@ -346,6 +366,75 @@ proc trunk_wires::load_wires {drawn} {
   return $count
 }
 
+# Routed wires of signal nets beside the pins of the nets to draw, within margin of each pin's box on M2 to M6:
+# their wires are destroyed and their names returned. The router packs signal wires up to its own spacing around a
+# drawn stack, so a trunk net drawn again among them finds no way up to M6 (run 17's clock size step on the trial's
+# routed database); with the wires beside its pins cleared, the router routes those nets again after the drawing.
+proc trunk_wires::clear_beside {nets margin} {
+  variable block
+  set layers {M2 M3 M4 M5 M6 V1 V2 V3 V4 V5}
+  set boxes {}
+  foreach net $nets {
+    foreach terminal [terminals $net] {
+      if {[string match *dbITerm* $terminal]} {
+        set box [[$terminal getInst] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      } else {
+        foreach bpin [$terminal getBPins] {
+          set box [$bpin getBBox]
+          lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set cleared {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] eq "FIXED"} continue
+    set term [$net getTermBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$term xMin] - 10000 <= $x1 && [$term xMax] + 10000 >= $x0 && [$term yMin] - 10000 <= $y1 && [$term yMax] + 10000 >= $y0} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    set hit 0
+    $paths begin [$net getWire]
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set box [$shape getBox]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set box $shape
+          set names [list [[$shape getTechLayer] getName]]
+        }
+        if {![llength [lmap name $names { expr {$name in $layers ? $name : [continue]} }]]} continue
+        foreach rect $boxes {
+          lassign $rect x0 y0 x1 y1
+          if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} { set hit 1; break }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  return $cleared
+}
+
 # STACKS
 # Candidate starts of a pin's stack as {layer x y cost}: for a cell pin the router's preferred access point, then
 # the other M1 and M2 track crossings inside its M1 shapes; for a port, the track crossings inside its pin.
@@ -355,15 +444,14 @@ proc trunk_wires::starts {terminal} {
   if {[string match *dbITerm* $terminal]} {
     set inst [$terminal getInst]
     set box [$inst getBBox]
-    set master [$inst getMaster]
-    set flip_y [expr {[$inst getOrient] in {MX R180}}]
-    set flip_x [expr {[$inst getOrient] in {MY R180}}]
     set shapes {}
+    set pin_shapes {}
     set upper_shapes {}
     foreach geometry [$terminal getGeometries] {
       lassign $geometry layer rect
       if {[$layer getName] eq "M2"} { lappend upper_shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
       if {[$layer getName] ne "M1"} continue
+      lappend pin_shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       set bottom [expr {[$rect yMin] - [$box yMin]}]
       set top [expr {[$box yMax] - [$rect yMax]}]
       if {$bottom < 0 || $top < 0} continue
@@ -375,13 +463,24 @@ proc trunk_wires::starts {terminal} {
       set middle [expr {($x0 + $x1) / 2}]
       foreach x [tracks M3 [expr {$x0 + 14}] [expr {$x1 - 14}]] { lappend result [list M2 $x [expr {($y0 + $y1) / 2}] [expr {abs($x - $middle)}]] }
     }
+    # The router stores a pin's access point from the instance's origin in the instance's own orientation. A
+    # resized cell keeps its old master's point, which can lie outside the new pin, and a new cell has none: a
+    # point is taken only where it lies inside the pin's own shape on its layer.
     set preferred {}
     foreach point [$terminal getPrefAccessPoints] {
       lassign [$point getPoint] px py
-      set x [expr {$flip_x ? [$box xMin] + [$master getWidth] - $px : [$box xMin] + $px}]
-      set y [expr {$flip_y ? [$box yMin] + [$master getHeight] - $py : [$box yMin] + $py}]
-      set preferred [list $x $y]
-      lappend result [list [[$point getLayer] getName] $x $y [expr {[llength $upper_shapes] ? 1000 : 0}]]
+      set x [expr {[$box xMin] + $px}]
+      set y [expr {[$box yMin] + $py}]
+      set layer [[$point getLayer] getName]
+      set inside 0
+      foreach shape [expr {$layer eq "M1" ? $pin_shapes : ($layer eq "M2" ? $upper_shapes : {})}] {
+        lassign $shape x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+      }
+      if {$inside} {
+        set preferred [list $x $y]
+        lappend result [list $layer $x $y [expr {[llength $upper_shapes] ? 1000 : 0}]]
+      }
       break
     }
     foreach shape $shapes {
@@ -915,6 +1014,20 @@ foreach net $trunk_selected {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set trunk_drawn $net 1
 }
+if {![llength $trunk_selected]} {
+  puts "trunk_wires: every one of the [llength $::trunks] trunk nets has fixed wiring, so none is drawn"
+  return
+}
+puts "trunk_wires: [llength $trunk_selected] of [llength $::trunks] trunk nets to draw"
+# The regions that other nets' wires are read in, when few nets are drawn among routed wires (the ECO stage).
+set trunk_regions {}
+if {[llength $trunk_selected] <= 20} {
+  foreach net $trunk_selected {
+    set box [$net getTermBBox]
+    lappend trunk_regions [list [expr {[$box xMin] - 21000}] [expr {[$box yMin] - 21000}] \
+                                [expr {[$box xMax] + 21000}] [expr {[$box yMax] + 21000}]]
+  }
+}
 # Nets with the tree's non-default rule need the most room, so they are drawn first, then the nets with more pins.
 set trunk_selected [lsort -command {apply {{a b} {
   set rule_a [expr {[$a getNonDefaultRule] ne "NULL"}]
@@ -930,7 +1043,18 @@ foreach net $trunk_selected {
   dict set trunk_ids $net $trunk_id
 }
 trunk_wires::load_fixed $trunk_ids
-puts "trunk_wires: [trunk_wires::load_wires $trunk_drawn] wire shapes of other nets kept clear of"
+# Among routed wires (the ECO stage), the signal wires beside the pins of the nets to draw are cleared first. With
+# TRUNK_CLEARED_NETS set, their names are added to that file, which the ECO stage's judge reads.
+if {[llength $trunk_regions]} {
+  set trunk_cleared [trunk_wires::clear_beside $trunk_selected 200]
+  puts "trunk_wires: wires of [llength $trunk_cleared] signal nets beside the pins cleared for the router to route again"
+  if {[info exists ::env(TRUNK_CLEARED_NETS)] && [llength $trunk_cleared]} {
+    set trunk_stream [open $::env(TRUNK_CLEARED_NETS) a]
+    puts $trunk_stream [join $trunk_cleared \n]
+    close $trunk_stream
+  }
+}
+puts "trunk_wires: [trunk_wires::load_wires $trunk_drawn $trunk_regions] wire shapes of other nets kept clear of"
 
 set trunk_plans [dict create]
 set trunk_failed [dict create]
