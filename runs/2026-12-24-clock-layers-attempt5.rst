@@ -352,3 +352,82 @@ sign-off's ``routing``, ``drc`` and ``lvs`` items, extraction at SS, TT and FF,
 ``make clock-slew``, skew and the repair of setup and hold; the ECO stage's redraw.
 The run 17 column's first-iteration count is from a different global route of the
 same flow (implementation notes, Repeatability).
+
+Finish and sign-off items on the routed trial
+---------------------------------------------
+
+The routed trial was then taken through fill (``filler_placement``,
+``global_connect``), the flow's final report and its GDS (``make do-6_report
+do-gds`` as the ECO rounds run them, flow variant ``trial``, with ce9e5d1's
+``5_1_grt.sdc``), and the sign-off's items were run on it at commit 68fb710's
+configuration, each ``signoff run --only`` with its own ``--out``. No ECO round ran on
+it, so it stands for the routed database before the ECO stage.
+
+=================================  =========================================================
+item                               result on the trial
+=================================  =========================================================
+``routing``                        PASS, 5 of 5 (416 s); 599,667 um, 1,095,484 vias, 0
+                                   router violations; note: nets with a non-default rule
+                                   held to the LEF's spacing
+``drc``                            PASS, 3 of 3 (1,006 s; 98 of 486 windows, as in every
+                                   run)
+``lvs``                            PASS, 7 of 7 (129 s)
+``parasitics``                     PASS, 3 of 3
+``slack``                          PASS, 36 of 36; setup +20.5 ps (func, SS), hold +8.5 ps
+                                   (FF)
+``clocks``                         PASS, 16 of 16; skew 52.95 ps, port skew 20.45 ps,
+                                   ``clk`` arrival 430.4 ps at SS, ``hclk`` 197.5 ps
+``electrical``                     FAIL, 60 data pins over 70 ps at SS (worst
+                                   ``wire274/A`` 125.1 ps), 3 at TT, 1 at FF; the ECO stage
+                                   repairs these, and did not run here
+``make clock-slew``                PASS at SS, TT and FF (16,269 pins); worst trunk pin
+                                   33.69 ps at SS (``clkbuf_leaf_227_clk_regs/A``), 27.73
+                                   at TT, 25.99 at FF
+``make clock-layers``              PASS, 455 trunk nets, 12,440.6 um of trunk wire, 98.93%
+                                   on M6 and M7, 132.8 um below M6 in 2,380 pin accesses
+                                   (longest segment 0.108 um)
+=================================  =========================================================
+
+For comparison, run 17's signed database (after its ECO stage) reads skew 54.66 ps,
+port skew 19.06 ps, ``clk`` arrival 433.4 ps at SS, and its router-drawn trunks carry
+11,572.3 um of wire, 92.27% on M6 and M7, with 895.1 um below M6. The net over the
+data limit, ``net275`` from ``wire274``, is the guarded wire-dominated net that run
+17's ECO judge stopped after its second round.
+
+Trunk transitions against the tree stage's estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage judges trunk nets by the placement estimate with clock wires on M5
+(implementation notes, Clock transitions, which derived its 33 ps mark from a worst
+ratio of 1.20 on run 12). We compared the worst sink transition of every trunk net at
+SS, the placement estimate on the tree stage's database (``4_cts.odb``) against the
+sign-off's SS extraction of the routed database, for the trial (drawn trunks, same
+tree as the estimate) and for run 17 (router's trunks):
+
+=====================================  ==============  ===========
+trunk nets, extracted / estimated      drawn (trial)   run 17
+=====================================  ==============  ===========
+nets compared (same driver cell)       455             455
+mean                                   0.957           0.953
+90th percentile                        1.012           0.998
+largest                                1.086           1.242
+worst pin, estimated / extracted       32.95 / 33.69   32.95 / 37.53
+=====================================  ==============  ===========
+
+The drawn trunks follow the estimate more closely than the router's do, and the
+largest ratio, 1.09, keeps a net estimated at the 33 ps mark under 36 ps, inside the
+40 ps limit. The tree stage's estimate therefore was not changed to the drawing's
+wire model: the mark's margin, derived from the router's trunks, covers the drawn
+ones. The tree stage does not read the drawing's length and layers for a trunk net,
+so that item of the plan is not done.
+
+Repeat with the access points as the router stores them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drawing of this attempt mirrored each access point again for cells in ``MX``
+rows (implementation notes, Access points). The point then lies half an M2 pitch
+off its track, and for 18 of 4,431 pins with access points (the first 3,000 cells
+named ``clk*``) outside the pin's M1 shape; the stack's pad still met the pin, since
+the trial's LVS passed. The flow's drawing takes the point as stored. On the same
+``5_1_grt.odb`` it drew all 455 nets with 5 repairs (15 before) in 103 s, with
+36,628 shape lines. The full route of that drawing follows below.

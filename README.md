@@ -67,7 +67,7 @@ objects in another order each time, and global routing follows that order), so
 | DRC, LVS | clean | pass | pass | pass | pass |
 | RTL against the final netlist | pass | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
 | layers | signals M1 to M7, power on M8 and M9 | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,460 problems on 455 trunk nets (open; attempt 5 draws all 455 with none, not yet routed with the rest) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,460 problems on 455 trunk nets (open; the flow draws the trunks from commit 83c4899, and its trial passed with 0 problems, see open items) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
 | clock tree as drawn | pin buffer, root at the inner corner, three trunks | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
 | SLVT share | <= 25% of cells | not counted | 2.8% of logic cells | 2.9% | 2.7% |
 | outline | L, 3:2, top-right quarter notched, 52% start | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
@@ -126,20 +126,18 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   below the trunks spread more, so the stock tree is kept
   (`runs/2026-12-22-clock-tree-trials.rst`); the strong buffer at each clock pin is
   built since commit 362dbb7;
-- the clock-layer rule at the pins, after five attempts: run 17 has 1,460 problems
-  on 455 trunk nets (the balance step's delay buffers add short trunk nets). The detailed router draws pin landings and M5 jogs below M6
-  even with no other signal wire (attempt 3). Attempt 4 drew the trunk nets as
-  fixed wiring by script (`scripts/trials/trunk_wires.tcl`): the drawing alone left
-  one problem (a net it could not draw) with 99.2% of the trunk wire on M6 and M7,
-  but the full route stopped with DRT-0206 because the router misread the branch
-  paths (`runs/2026-12-23-clock-layers-attempt4.rst`). Attempt 5 draws all 455 of
-  today's trunk nets with no problem on them, 7.6% more trunk wire than the router,
-  each segment its own path, and a detailed route of the trunk nets alone read them
-  without DRT-0206 and left them unchanged. A full detailed route of that drawing
-  with every other net ended with 0 violations, the trunk shapes unchanged, and the
-  clock-layer report PASS on it; its sign-off items, timing and the drawing's place
-  in the flow are still to come
-  (`runs/2026-12-24-clock-layers-attempt5.rst`);
+- the clock-layer rule at the pins: run 17 (router's trunks) has 1,460 problems on
+  455 trunk nets. From commit 83c4899 the flow draws every trunk net itself as fixed
+  wiring on M6 and M7 before detailed routing, and draws again in the ECO stage's
+  reroute every trunk net that the stage cleared (`flow/trunk_wires.tcl`;
+  implementation notes, Clock trunk wiring drawn by script). On the trial, the
+  drawing on ce9e5d1's globally routed database routed with every other net to 0
+  violations, and its sign-off `routing`, `drc`, `lvs`, `parasitics`, `slack` and
+  `clocks` items passed, with `make clock-slew` and the clock-layer report passing
+  (455 trunk nets, 98.93% of 12,440.6 um on M6 and M7); no ECO round ran on it
+  (`runs/2026-12-24-clock-layers-attempt5.rst`). The pending row is removed. No
+  `make signoff` of the flow with the drawing has ended yet, so the rule stays open
+  here until a clean run of 83c4899 passes the report;
 - repeatability: two clean runs of one commit part at the tree step, whose database
   holds the same design with its objects in another order each time (implementation
   notes, Repeatability); the ECO stage's judge makes the sign-off's transition
