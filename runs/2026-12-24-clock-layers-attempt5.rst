@@ -431,3 +431,21 @@ named ``clk*``) outside the pin's M1 shape; the stack's pad still met the pin, s
 the trial's LVS passed. The flow's drawing takes the point as stored. On the same
 ``5_1_grt.odb`` it drew all 455 nets with 5 repairs (15 before) in 103 s, with
 36,628 shape lines. The full route of that drawing follows below.
+
+The drawing of commit 83c4899 (access points as stored) was routed on the same
+``5_1_grt.odb`` with every other net, as above (12 threads, ``-droute_end_iter 64``,
+beside the first hour of run 18), then taken through fill, final report and GDS:
+
+=========================================  ==========================================
+figure                                     drawing of 83c4899, full route
+=========================================  ==========================================
+violations, first iteration                24,840
+violations at the end                      0 (seventh iteration)
+run time, peak memory                      47 min 19 s for the session, 34.4 GB
+trunk shapes before and after the route    identical (36,628 lines)
+sign-off ``routing``, ``drc``, ``lvs``     PASS (5 of 5, 3 of 3, 7 of 7); 599,502 um,
+                                           1,094,647 vias
+clock-layer report                         PASS, 455 trunk nets, 12,435.9 um of trunk
+                                           wire, 98.96% on M6 and M7, 129.2 um below
+                                           M6, 2,380 pin accesses, longest 0.108 um
+=========================================  ==========================================
