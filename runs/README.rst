@@ -388,3 +388,13 @@ area from the stage's report.
      - 0 router (trunk nets alone)
      -
      - ``2026-12-24-clock-layers-attempt5.rst``
+   * - run 18, make signoff from a clean clone with the trunks drawn in the flow (release 1.2)
+     - 83c4899
+     - ECO variant in two rounds; sign-off (SIGNOFF OPEN: rtl, tool row; --release FAIL on rtl), own checks all passing (clock-layer report PASS), views
+     - +9.0 (extracted, func SS)
+     - 0
+     - +14.0
+     - 0
+     - 0 router; deck passes
+     - 15,030
+     - ``2026-12-24-run18.rst``
