@@ -1,16 +1,56 @@
 Releases
 ========
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-No release has been made since 1.1. Run 17 (``runs/2026-12-24-run17.rst``, commit
-b72e486) is a clean ``make signoff`` with the ECO stage's judge and ended SIGNOFF
-OPEN on the ``tool:`` row alone (worst data transition 68.3 ps at SS, setup +14.8 ps,
-hold +14.2 ps), with ``--release`` failing on ``rtl`` alone. It has run once from its
-commit, and the flow does not repeat from the tree step on (implementation notes,
-Repeatability), so its verdict is not yet shown to repeat. The next release is to
-carry the trunk drawing of attempt 5 in the flow as well, if its full route passes.
+Release 1.2 is the block that ``make signoff`` built from a clean checkout of
+commit 83c4899: run 18 (``runs/2026-12-24-run18.rst``), with ``NUM_CORES=12`` and
+``SIGNOFF_JOBS=7`` in 3 hours 1 minute. It is **not signed off**: sign-off ends
+SIGNOFF OPEN with only the RTL comparison open, on its ``tool:`` row, and
+``signoff run --release`` on the same database ends SIGNOFF FAIL on ``rtl`` alone.
+Every other sign-off item passes. Every project check run by ``make signoff``
+passes, and the target exits 0: the clock-layer report (455 trunk nets on M6 and
+M7 apart from pin access, the first run to pass it), ``make clock-slew``, scan
+shift, reset unknowns, scan function and the floorplan check, whose two OPEN rows
+(utilization 65.6% against 65%, no M8 straps) stay in ``signoff/pending`` with
+their figures and causes. The views are the ones ``make signoff`` writes from run
+18's database, and the integration notes give their figures.
+
+=================================  ==========================================
+figure                             run 18 (release 1.2)
+=================================  ==========================================
+setup, worst (func, SS)            +9.0 ps
+hold, worst                        +14.0 ps (FF)
+data pins over 70 ps               none at SS, TT, FF (worst 68.99 ps, SS)
+clock-network pins over 40 ps      none at SS, TT, FF (worst 37.99 ps, SS)
+clock skew, clk, SS                54.7 ps (port skew 19.9 ps)
+clock trunks                       12,435.8 um, 98.96% on M6 and M7, 0
+                                   clock-layer problems
+static IR drop                     VDD 1.00%, VSS 1.61%
+power, workload                    91.48 mW
+throughput, workload               54.78 Mpixel/s
+standard-cell area                 15,030 um2 (65.6% of the L core)
+wire length                        599,643 um, 0 router violations
+DRC, LVS, equivalence, gatesim     pass
+RTL comparison                     9 of 103 outputs differ (tool: row)
+=================================  ==========================================
+
+Changes since 1.1: the clock trunk nets are drawn as fixed wiring on M6 and M7 with
+one via stack at each pin before detailed routing, and drawn again in the ECO
+stage's reroute where a round clears them (``flow/trunk_wires.tcl``; implementation
+notes, Clock trunk wiring drawn by script); the ECO stage keeps unchanged neighbours
+of delay-cell nets in place, judges its last round on its own extraction and runs
+more rounds while its judge lists nets; ``make signoff`` writes a fingerprint of
+every stage. The pending row of the clock-layer rule is removed.
+
+Open: the RTL comparison (tool fault, ``make scan-function`` stands in), the clock
+tree as the specification draws it, the M8 straps and the utilization after
+routing. The worst data pin, 68.99 ps at SS, ends a net from a tree-stage hold delay
+cell 8.6 um from its load, the kind of net that failed run 16R: the limit holds with
+0.01 ps to spare there. The flow does not repeat from the tree step on
+(implementation notes, Repeatability); a second clean run of commit 83c4899 is the
+check that the verdict repeats, and until it is recorded this release has run once.
 
 Release 1.1
 -----------

@@ -10,23 +10,26 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-24-run17.png)
+![routed layout](runs/2026-12-24-run18.png)
 
-The picture is run 17's signed database (ECO variant, built from commit b72e486;
-record `runs/2026-12-24-run17.rst`), coloured by unit, with combinational cells
+The picture is run 18's signed database (ECO variant, built from commit 83c4899;
+record `runs/2026-12-24-run18.rst`), coloured by unit, with combinational cells
 attributed to the unit whose registers they feed.
 
-**Not signed off.** Run 16 is `make signoff` from a clean checkout of commit
-58f5b5c, with the ECO stage's refused resizes and halfway buffers. Its sign-off ends
-SIGNOFF OPEN with only the RTL comparison open, on its `tool:` row: every other item
-passes, data transitions (`electrical`, 0 pins over 70 ps, worst 69.7 ps at SS) and
-every clock item included, and every pin of the clock network is within 40 ps at SS,
-TT and FF (`make clock-slew`). `signoff run --release` on the same database fails
-on `rtl` alone. Of the project's own checks the clock-layer report fails (pending
-row, 1,434 problems) and the floorplan check has two OPEN rows (65.6%, M8 straps).
-Run 16 is release 1.1 (`doc/release.rst`, commit 58f5b5c); the integration notes
-(`doc/integration.rst`) and the views come from its database. Release 1.0 (run 8R,
-commit a2da154) is the previous hand-off.
+**Not signed off.** Run 18 is `make signoff` from a clean checkout of commit
+83c4899, the first with the clock trunks drawn by the flow as fixed wiring on M6 and
+M7. Its sign-off ends SIGNOFF OPEN with only the RTL comparison open, on its `tool:`
+row: every other item passes, data transitions (`electrical`, 0 pins over 70 ps,
+worst 68.99 ps at SS) and every clock item included. Every own check that `make
+signoff` runs passes and the target exits 0: the clock-layer report (0 problems on
+455 trunk nets, for the first time), `make clock-slew` (every clock-network pin within
+40 ps at SS, TT and FF), scan shift, reset unknowns, scan function, and the
+floorplan check with its two OPEN rows (65.6%, M8 straps). `signoff run --release`
+on the same database fails on `rtl` alone. Run 18 is release 1.2 (`doc/release.rst`,
+commit 83c4899); the integration notes (`doc/integration.rst`) and the views come
+from its database. Release 1.1 (run 16, commit 58f5b5c) is the previous hand-off.
+Release 1.2 has run once: a second clean run of its commit was started and is not
+recorded here, so it is not yet shown to repeat.
 
 **Release 1.1 does not repeat.** A second clean `make signoff` of its flow, run 16R
 (commit ce9e5d1, whose flow files are 58f5b5c's; `runs/2026-12-24-run16R.rst`),
@@ -54,34 +57,34 @@ objects in another order each time, and global routing follows that order), so
 
 ## Targets and measured results
 
-| target | limit | run 17 (b72e486) | run 16 (58f5b5c) | run 12, pass 12d (2b96e2b) | release 1.0, run 8R (a2da154) |
+| target | limit | run 18, release 1.2 (83c4899) | run 17 (b72e486) | run 16 (58f5b5c) | release 1.0, run 8R (a2da154) |
 |---|---|---|---|---|---|
 | throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +11.4 ps | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +14.2 ps worst | +14.1 ps worst | +2.1 ps (FF) | +8.7 ps (FF) |
-| AHB-Lite clock | 2.5 ns | met | met (within the setup figure) | met | met |
-| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | 405 pins over at SS, 50 at TT, 29 at FF, worst 68.4 ps (`make clock-slew` on its database) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
-| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | pass | 16.4 ps |
-| max transition, data | 70 ps | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | met at every corner | 32 pins over |
-| static IR drop | <= 2% per rail | pass (1.61%) | pass (sign-off `ir`) | pass | VDD 0.78%, VSS 0.94% |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +9.0 ps (func), extracted | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +14.0 ps worst (FF) | +14.2 ps worst | +14.1 ps worst | +8.7 ps (FF) |
+| AHB-Lite clock | 2.5 ns | met | met | met (within the setup figure) | met |
+| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
+| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 19.9 ps, skew of `clk` 54.7 ps at SS) | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | 16.4 ps |
+| max transition, data | 70 ps | met at every corner, worst 68.99 ps at SS (a hold delay cell's net, see open items) | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | 32 pins over |
+| static IR drop | <= 2% per rail | pass (VDD 1.00%, VSS 1.61%) | pass (1.61%) | pass (sign-off `ir`) | VDD 0.78%, VSS 0.94% |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| RTL against the final netlist | pass | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | same | 96 outputs, 7,531 registers |
-| layers | signals M1 to M7, power on M8 and M9 | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | 1,460 problems on 455 trunk nets (open; the flow draws the trunks from commit 83c4899, and its trial passed with 0 problems, see open items) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,156 on 201 | 1,140 |
-| clock tree as drawn | pin buffer, root at the inner corner, three trunks | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder | stock tree builder |
-| SLVT share | <= 25% of cells | not counted | 2.8% of logic cells | 2.9% | 2.7% |
-| outline | L, 3:2, top-right quarter notched, 52% start | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.4% | 65.3% |
-| cells | <= 100,000 | 94,739 at synthesis | 94,739 at synthesis | 94,739 | 95,348 |
-| bench, mutants, coverage | pass | pass (sign-off) | pass (sign-off) | pass | pass |
+| RTL against the final netlist | pass | open, tool fault, same figures | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
+| layers | signals M1 to M7, power on M8 and M9 | same | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | met: clock-layer report PASS, 455 trunk nets, 98.96% of 12,435.8 um on M6 and M7, the rest in 2,380 pin accesses | 1,460 problems on 455 trunk nets (router's trunks) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,140 |
+| clock tree as drawn | pin buffer, root at the inner corner, three trunks | same | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder |
+| SLVT share | <= 25% of cells | not counted | not counted | 2.8% of logic cells | 2.7% |
+| outline | L, 3:2, top-right quarter notched, 52% start | 65.6% of the L core (open) | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.3% |
+| cells | <= 100,000 | 94,739 at synthesis | 94,739 at synthesis | 94,739 at synthesis | 95,348 |
+| bench, mutants, coverage | pass | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass |
 | scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass | all eight pass |
-| no assertion before reset, random start | eight seeds | in CI | all pass (`make random-start`, in CI) | all pass | all pass |
+| no assertion before reset, random start | eight seeds | in CI | in CI | all pass (`make random-start`, in CI) | all pass |
 
-Clock figures of run 17 (`scripts/clock_report.tcl` on the signed database with
-sign-off's parasitics): `clk` insertion 431.0 to 487.3 ps with 56.3 ps of skew at SS,
-322.1 to 371.3 ps with 49.1 ps at TT and 259.8 to 304.9 ps with 45.1 ps at FF; `hclk`
-203.9 to 213.5 ps with 9.6 ps at SS, 155.9 to 163.2 ps with 7.2 ps at TT and 128.8 to
-134.7 ps with 5.9 ps at FF. Run 16 had 56.4 ps of skew on `clk` at SS; the integration
-notes give release 1.1's views' latencies. Run 15 had 57.1 ps of skew on `clk` at SS, run 13 125.6 ps.
+Clock figures of run 18 (`scripts/clock_report.tcl` on the signed database with
+sign-off's parasitics): `clk` insertion 429.0 to 483.7 ps with 54.7 ps of skew at SS,
+320.1 to 367.5 ps with 47.4 ps at TT and 258.1 to 301.4 ps with 43.3 ps at FF; `hclk`
+205.6 to 213.2 ps with 7.6 ps at SS, 157.3 to 163.7 ps with 6.3 ps at TT and 129.9 to
+135.5 ps with 5.7 ps at FF. Run 17 had 56.3 ps of skew on `clk` at SS and run 16 56.4
+ps; the integration notes give release 1.2's views' latencies.
 
 ## What is closed and what is open
 
@@ -93,7 +96,7 @@ script, the constraints by mode, the flow to GDS with the designed L floorplan, 
 power grid derived in the implementation notes, the port buffers, the chain order,
 the ECO stage as a scripted step of `make signoff`, the hand-off views (`make
 views`, part of `make signoff`, each read back), the integration notes
-(`doc/integration.rst`), releases 1.0 and 1.1 (`doc/release.rst`), and the project's own
+(`doc/integration.rst`), releases 1.0, 1.1 and 1.2 (`doc/release.rst`), and the project's own
 checks, each shown to fail on bad inputs.
 
 Closed since run 12: the clock transition on every clock net (met at SS, TT and FF
@@ -109,7 +112,12 @@ ECO stage; `runs/2026-12-23-run16.rst`). Closed since run 16: the ECO stage judg
 its own last round and fails naming any pin that it would hand over the limit, and
 an unchanged neighbour of a delay-cell net stays in place (run 17, tested by
 `tests/test_eco_stage.py` in CI and `make test-eco-judge`); every run writes a
-fingerprint of its stages.
+fingerprint of its stages. Closed since run 17: the clock-layer rule, met in run 18
+by the trunk drawing in the route stage and the ECO stage's reroute
+(`flow/trunk_wires.tcl`; `runs/2026-12-24-clock-layers-attempt5.rst` and
+`runs/2026-12-24-run18.rst`), tested on a small block in CI (`make test-trunk-wires`,
+a net that cannot be drawn stops it with its name) and on the gcd layout case, whose
+`trunk` build now passes the clock-layer report.
 
 Open, each with its figure and reason in `signoff/pending` unless it says otherwise:
 - the RTL comparison (`rtl`), a fault of the sign-off command (pending reason
@@ -126,23 +134,22 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   below the trunks spread more, so the stock tree is kept
   (`runs/2026-12-22-clock-tree-trials.rst`); the strong buffer at each clock pin is
   built since commit 362dbb7;
-- the clock-layer rule at the pins: run 17 (router's trunks) has 1,460 problems on
-  455 trunk nets. From commit 83c4899 the flow draws every trunk net itself as fixed
-  wiring on M6 and M7 before detailed routing, and draws again in the ECO stage's
-  reroute every trunk net that the stage cleared (`flow/trunk_wires.tcl`;
-  implementation notes, Clock trunk wiring drawn by script). On the trial, the
-  drawing on ce9e5d1's globally routed database routed with every other net to 0
-  violations, and its sign-off `routing`, `drc`, `lvs`, `parasitics`, `slack` and
-  `clocks` items passed, with `make clock-slew` and the clock-layer report passing
-  (455 trunk nets, 98.93% of 12,440.6 um on M6 and M7); no ECO round ran on it
-  (`runs/2026-12-24-clock-layers-attempt5.rst`). The pending row is removed. No
-  `make signoff` of the flow with the drawing has ended yet, so the rule stays open
-  here until a clean run of 83c4899 passes the report;
 - repeatability: two clean runs of one commit part at the tree step, whose database
   holds the same design with its objects in another order each time (implementation
-  notes, Repeatability); the ECO stage's judge makes the sign-off's transition
-  verdict independent of that spread, but no commit has yet been run clean twice
-  with the same verdict;
+  notes, Repeatability; a round trip of the tree's database through DEF, which
+  would give one order, is not tried); the ECO stage's judge makes the sign-off's
+  transition verdict independent of that spread, but no commit has yet been run
+  clean twice with the same verdict, release 1.2's included;
+- the data transition margin on nets from the tree stage's hold delay cells: run
+  18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
+  away, which the ECO stage's first round repaired only to 68.9 ps and its judge
+  passed at its 69 ps limit; run 16R failed on a net of the same kind at 72.1 ps.
+  The hold repair of the tree stage places weak delay cells far from their loads,
+  and that cause is not fixed;
+- the tree stage judges drawn trunk nets by the placement estimate rather than the
+  drawing's wire model; on the trial the extracted drawn trunks read at most 1.09
+  times the estimate, inside the 1.2 that its 33 ps mark allows
+  (`runs/2026-12-24-clock-layers-attempt5.rst`);
 - M8 supply straps, after three grids;
 - utilization after routing, after three attempts: 65.6% in runs 16 and 17 (best 65.3%,
   run 11 and pass 12a) against 65%; the repair after global routing at its 10%
@@ -184,4 +191,5 @@ files. Detailed routing needs about 35 GB of memory. The release run took 1 hour
 minutes with `NUM_CORES=12 SIGNOFF_JOBS=7`; run 13 took 2 hours 5 minutes with the
 same settings, beside a `--release` sign-off, run 15, with the second ECO round,
 2 hours 51 minutes, its first 40 minutes on a shared machine, run 16 3 hours 22 minutes, and
-run 17, whose ECO stage ran three rounds, 4 hours 2 minutes on a machine shared for its first two hours.
+run 17, whose ECO stage ran three rounds, 4 hours 2 minutes on a machine shared for its first two hours,
+and run 18, the release run of 1.2, 3 hours 1 minute beside a trial route for its first 47 minutes.
