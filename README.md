@@ -38,8 +38,8 @@ tree-stage delay cell to an inverter that the ECO stage's legalization moved as 
 unchanged neighbour and did not judge again, with setup +15.9 ps and hold +14.0 ps.
 The two runs had parted before the ECO stage (its opening lines read setup 18.0 ps,
 hold 5.7 ps and 200 nets above the mark, against run 16's 17.1, 6.3 and 196). So the
-statement above, that `make signoff` of the released commit ends SIGNOFF OPEN on the
-`tool:` row alone, held for run 16 and not for run 16R.
+statement that `make signoff` of release 1.1's commit ends SIGNOFF OPEN on the
+`tool:` row alone held for run 16 and not for run 16R.
 
 **Run 17** is `make signoff` from a clean checkout of commit b72e486, whose ECO stage
 keeps neighbours of delay-cell nets in place and judges its last round on its own
