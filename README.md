@@ -156,11 +156,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit e49c8ab with
-an empty HOME in 14 minutes (862 s, beside a detailed route); later commits change
-only documents. No commit after b72e486 changes the flow's files up to the signed
-database. The figures in the tables come from run 17 (commit b72e486) unless a column
-names another run.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 29eefe5 with
+an empty HOME in 9 minutes (521 s, beside a `make signoff` run); later commits change
+only documents and run records. The flow's files up to the signed database are those
+of commit 83c4899 (release 1.2). The figures in the tables come from run 18 (commit
+83c4899) unless a column names another run.
 
 ## Using the repository
 
