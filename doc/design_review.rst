@@ -355,9 +355,11 @@ findings from run 7's reports. None of them went through an independent reading.
        none, and a resized cell returns its old master's point, outside the new pin
        (``clkbuf_1_0_0_clk_regs``, BUFx12 to BUFx16f).
      - high
-     - None yet: the ECO session must run ``pin_access`` before drawing. The method
-       is not in the flow.
-     - Not run.
+     - The drawing in the flow (commit 83c4899) takes a stored point only where it
+       lies inside the pin, and otherwise the track crossings inside the pin; that
+       is not enough for every resized buffer (J1).
+     - Run 18's ECO redraw of one trunk net after a ``BUFx8`` to ``BUFx10`` size
+       step; J1 for the case that fails.
    * - I16
      - ``extract_parasitics`` rewrites the drawn wires as ROUTED and drops patches,
        so a database written after extraction in the same session loses the fixed
@@ -380,3 +382,86 @@ findings from run 7's reports. None of them went through an independent reading.
      - low
      - The drawing starts a port's stack on the track crossings inside its pin.
      - Same record.
+
+Rows J1 to J6 come from an independent reading of the trunk drawing as the flow
+runs it at commit 83c4899 (the drawing's shapes, its place in the route stage and
+the ECO stage's reroute, and how extraction and LVS read the wires), with probes on
+copies of the routed trial of the clock-layer rule's attempt 5 and of the gcd
+layout case. The reading found that every trunk net of the trial is connected in
+its SPEF, that the patches are in its GDS, that the drawing's spacing, minimum area
+and end-of-line values are at or above the technology LEF's, that no signal wire
+lies closer than the non-default rule's 64 nm to the 28 trunks that carry it, and
+that a failed drawing stops the ECO stage. No detailed route, ECO stage, DRC or LVS
+was run for it. Release 1.2 (run 18) carries none of the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The ECO redraw takes a resized cell's stored access point only where it lies
+       inside the new pin, and otherwise the M1 and M2 track crossings inside the
+       pin. For buffers and inverters at an even site from the row origin the ``A``
+       pin's bar is off the M1 tracks, so none is found. On a copy of the trial,
+       ``clkbuf_1_1_0_clk_regs`` sized from ``BUFx12`` to ``BUFx12f`` (a step the
+       clock size step can take), both nets cleared, stopped the drawing with
+       "clkbuf_1_1_0_clk_regs/A has no access point". Swapped in place, 92 even-site
+       ``BUFx4`` trunk cells found no start for any larger buffer and 705 ``BUFx8``
+       none for ``BUFx12f``; a new ``BUFx16f`` finds none at an even site.
+     - high
+     - ``pin_access`` before the drawing in the ECO's route session, so that new and
+       resized cells have their own points (the fix that I15 named).
+     - Reproduced on the trial copy; run 18's one clock size step (``BUFx8`` to
+       ``BUFx10``) drew without it. The fix is tried below.
+   * - J2
+     - With more than 20 trunk nets to draw, the drawing reads every routed wire and
+       clears none beside the pins. On the trial copy the 21 trunk nets nearest
+       ``clkbuf_leaf_157_u_velocity.gated_clk``, cleared, left 14 undrawn ("no way
+       up to M6"); the 20 nearest drew in 50 s after 1,004 signal nets were cleared.
+     - medium
+     - Clear beside the pins whatever the count, or fail the round with a plain
+       message past the count.
+     - Reproduced on the trial copy; no ECO round has cleared more than one trunk
+       net so far. Not fixed.
+   * - J3
+     - The ECO legalization moves free neighbours, while an unchanged trunk keeps its
+       fixed stack. In the trial 1,341 trunk M2 shapes reach over or within 18 nm of
+       a cell with no pin on that net, 230 of them over cells with M2 pins or
+       obstructions (``SDFHx1`` 161, ``SDFHx2`` 59). A moved flop's M2 under such a
+       shape pairs two fixed shapes, which the detailed router's spacing check does
+       not report (read in its public source).
+     - medium
+     - Lock the cells within 0.2 um of a trunk stack in the ECO legalization, or
+       redraw every trunk whose stack stands beside a moved cell.
+     - Counted on the trial; no moved cell was simulated. Sign-off's ``drc`` passed
+       on run 18's signed database. Not fixed.
+   * - J4
+     - The drawing's index holds other cells' M2 pin shapes but no cell obstructions
+       and no M1, while the kit's flops, latches and clock gates carry M2
+       obstructions. In the trial no trunk M1 or M2 shape came within 18 nm of
+       another net's cell metal.
+     - low
+     - Read the masters' obstructions and M1 pin shapes into the index.
+     - Probe on the trial, 0 hits. Not fixed.
+   * - J5
+     - On a copy of the gcd case ``extract_parasitics`` rewrote the 2 trunk nets from
+       105 fixed paths and 27 patches to 5 routed paths without patches, while the
+       net's wire type still read ``FIXED`` (I16). The drawing selects by the net's
+       type and the router by the first path's, so a database written after
+       extraction would be neither drawn again nor protected. No stage writes one
+       today (the trial's ``6_final.odb`` keeps 36,733 fixed paths).
+     - low
+     - Select and check trunks by the paths' wire type, and fail the clock-layer
+       report on a routed trunk path.
+     - gcd copy and trial census. Not fixed.
+   * - J6
+     - Nets with the same rule and pin count are drawn in database order, which the
+       tree step changes between runs, so the drawing can differ for one design.
+     - low
+     - Break ties by net name.
+     - Read in the code only. Not fixed.
