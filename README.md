@@ -146,6 +146,12 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   passed at its 69 ps limit; run 16R failed on a net of the same kind at 72.1 ps.
   The hold repair of the tree stage places weak delay cells far from their loads,
   and that cause is not fixed;
+- the trunk drawing's review findings J1 to J6 (`doc/design_review.rst`), none fixed in
+  release 1.2: the ECO redraw of a buffer resized to some larger masters at an even
+  site finds no access point and stops the stage (J1, high; run 18's size step drew),
+  a round that clears more than 20 trunk nets draws without clearing beside their
+  pins and fails (J2), and fixed trunk stacks are not checked against cells that the
+  ECO legalization moves beside them (J3);
 - the tree stage judges drawn trunk nets by the placement estimate rather than the
   drawing's wire model; on the trial the extracted drawn trunks read at most 1.09
   times the estimate, inside the 1.2 that its 33 ps mark allows
