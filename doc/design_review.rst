@@ -417,7 +417,10 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
      - ``pin_access`` before the drawing in the ECO's route session, so that new and
        resized cells have their own points (the fix that I15 named).
      - Reproduced on the trial copy; run 18's one clock size step (``BUFx8`` to
-       ``BUFx10``) drew without it. The fix is tried below.
+       ``BUFx10``) drew without it. With ``pin_access`` first on the same copy (811 s
+       at 4 threads), the drawing's first pass drew one of the two cleared nets
+       and its repair of the other had not ended 17 minutes later, when it was
+       stopped. Not fixed.
    * - J2
      - With more than 20 trunk nets to draw, the drawing reads every routed wire and
        clears none beside the pins. On the trial copy the 21 trunk nets nearest
