@@ -937,7 +937,10 @@ and the router routes them again after the drawing. Their names go into the rout
 script's list of cleared nets, which a repeated attempt clears again before the
 drawing and which the ECO stage's judge reads among the rerouted nets. With that the
 net was drawn (27 s for the whole drawing session). A trunk net that still finds no
-room stops the stage with its name.
+room stops the stage with its name. Run 18's first ECO round took the same size step
+and drew the net again in the same way (169 signal nets cleared), and its router
+routed them at its first attempt (``runs/2026-12-24-run18.rst``). Design review rows
+J1 to J3 list the cases that this does not yet cover.
 
 Extraction and LVS
 ~~~~~~~~~~~~~~~~~~
@@ -977,8 +980,8 @@ drawing in three ways:
 The full route of the drawn trunks with every other net ended with 0 violations,
 the trunk shapes unchanged and the clock-layer report passing on all 455 trunk nets
 (attempt 5's record). The drawing is in the route stage and the ECO stage's reroute
-from the commit that follows that record, and the clock-layer rule is no longer
-pending; the run that judges it is recorded in ``runs/``.
+from commit 83c4899, and the clock-layer rule is no longer pending: run 18, the
+release run of 1.2, passed the clock-layer report (``runs/2026-12-24-run18.rst``).
 
 Trial
 ~~~~~
