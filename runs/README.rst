@@ -398,3 +398,13 @@ area from the stage's report.
      - 0 router; deck passes
      - 15,030
      - ``2026-12-24-run18.rst``
+   * - run 19, second clean make signoff of release 1.2, not finished
+     - 83c4899
+     - ECO stage, third round (judge stopped a hold delay cell's net at 69.1 ps after round 2)
+     -
+     -
+     -
+     - 0
+     - 0 router (route stage)
+     -
+     - ``2026-12-24-run19-partial.rst``

@@ -28,8 +28,10 @@ floorplan check with its two OPEN rows (65.6%, M8 straps). `signoff run --releas
 on the same database fails on `rtl` alone. Run 18 is release 1.2 (`doc/release.rst`,
 commit 83c4899); the integration notes (`doc/integration.rst`) and the views come
 from its database. Release 1.1 (run 16, commit 58f5b5c) is the previous hand-off.
-Release 1.2 has run once: a second clean run of its commit was started and is not
-recorded here, so it is not yet shown to repeat.
+Release 1.2 has run once: a second clean run of its commit, run 19, was in its ECO
+stage's third round when it was last read (`runs/2026-12-24-run19-partial.rst`; its
+judge had stopped a hold delay cell's net at 69.1 ps after round 2), so release 1.2
+is not yet shown to repeat.
 
 **Release 1.1 does not repeat.** A second clean `make signoff` of its flow, run 16R
 (commit ce9e5d1, whose flow files are 58f5b5c's; `runs/2026-12-24-run16R.rst`),
@@ -143,7 +145,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
-  passed at its 69 ps limit; run 16R failed on a net of the same kind at 72.1 ps.
+  passed at its 69 ps limit; run 16R failed on a net of the same kind at 72.1 ps,
+  and in run 19 the judge stopped one at 69.1 ps after round 2.
   The hold repair of the tree stage places weak delay cells far from their loads,
   and that cause is not fixed;
 - the trunk drawing's review findings J1 to J6 (`doc/design_review.rst`), none fixed in
