@@ -373,18 +373,24 @@ proc trunk_wires::load_wires {drawn {regions {}}} {
 proc trunk_wires::clear_beside {nets margin} {
   variable block
   set layers {M2 M3 M4 M5 M6 V1 V2 V3 V4 V5}
-  set boxes {}
+  # The boxes go into 10 um bins, so that the search takes the same time for one net to draw as for hundreds
+  # (design review J2: past 20 nets the drawing cleared nothing and found no way up to M6).
+  set bin 10000
+  set bins [dict create]
   foreach net $nets {
     foreach terminal [terminals $net] {
+      set boxes {}
       if {[string match *dbITerm* $terminal]} {
-        set box [[$terminal getInst] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lappend boxes [[$terminal getInst] getBBox]
       } else {
-        foreach bpin [$terminal getBPins] {
-          set box [$bpin getBBox]
-          lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        foreach bpin [$terminal getBPins] { lappend boxes [$bpin getBBox] }
+      }
+      foreach box $boxes {
+        set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lassign $rect x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { dict lappend bins $bx,$by $rect }
         }
       }
     }
@@ -395,16 +401,6 @@ proc trunk_wires::clear_beside {nets margin} {
   set cleared {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] eq "FIXED"} continue
-    set term [$net getTermBBox]
-    set near 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$term xMin] - 10000 <= $x1 && [$term xMax] + 10000 >= $x0 && [$term yMin] - 10000 <= $y1 && [$term yMax] + 10000 >= $y0} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
     set hit 0
     $paths begin [$net getWire]
     while {!$hit && [$paths getNextPath $path]} {
@@ -420,9 +416,14 @@ proc trunk_wires::clear_beside {nets margin} {
           set names [list [[$shape getTechLayer] getName]]
         }
         if {![llength [lmap name $names { expr {$name in $layers ? $name : [continue]} }]]} continue
-        foreach rect $boxes {
-          lassign $rect x0 y0 x1 y1
-          if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} { set hit 1; break }
+        for {set bx [expr {[$box xMin] / $bin}]} {!$hit && $bx <= [$box xMax] / $bin} {incr bx} {
+          for {set by [expr {[$box yMin] / $bin}]} {!$hit && $by <= [$box yMax] / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach rect [dict get $bins $bx,$by] {
+              lassign $rect x0 y0 x1 y1
+              if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} { set hit 1; break }
+            }
+          }
         }
         if {$hit} break
       }
@@ -483,13 +484,23 @@ proc trunk_wires::starts {terminal} {
       }
       break
     }
+    # A cell at an even site from the row origin has its pins' upright M1 bars half a pitch off the M1 tracks. The
+    # router's own access point on such a bar stands on the bar's centre line, on an M2 track: a BUFx12f sized in
+    # place there has no other point (design review J1), so a bar that no track crosses is taken on its centre
+    # line, after the points on tracks.
     foreach shape $shapes {
       lassign $shape x0 y0 x1 y1
-      foreach x [tracks M1 [expr {$x0 + 9}] [expr {$x1 - 9}]] {
+      set xs [tracks M1 [expr {$x0 + 9}] [expr {$x1 - 9}]]
+      set off_track 0
+      if {![llength $xs] && $y1 - $y0 > $x1 - $x0} {
+        set xs [list [expr {($x0 + $x1) / 2}]]
+        set off_track 100
+      }
+      foreach x $xs {
         foreach y [tracks M2 [expr {$y0 + 11}] [expr {$y1 - 11}]] {
           set edge [expr {$y % $row_height}]
           if {$edge < 36 || $edge > $row_height - 36 || [list $x $y] eq $preferred} continue
-          set cost [expr {$preferred eq "" ? 0 : 200 + abs($x - [lindex $preferred 0]) + abs($y - [lindex $preferred 1])}]
+          set cost [expr {$off_track + ($preferred eq "" ? 0 : 200 + abs($x - [lindex $preferred 0]) + abs($y - [lindex $preferred 1]))}]
           lappend result [list M1 $x $y $cost]
         }
       }
@@ -698,13 +709,15 @@ proc trunk_wires::limb_joins {vertical limbs top} {
   return $result
 }
 
+# A net's pins in the order of their names, not the database's, which changes between runs of the tree step.
 proc trunk_wires::terminals {net} {
   set result {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    lappend result $iterm
+    lappend result [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
   }
-  return [concat $result [$net getBTerms]]
+  set ports [lsort -index 0 [lmap bterm [$net getBTerms] { list [$bterm getName] $bterm }]]
+  return [lmap entry [concat [lsort -index 0 $result] $ports] { lindex $entry 1 }]
 }
 
 proc trunk_wires::owner_of {layer net pin} {
@@ -1029,11 +1042,14 @@ if {[llength $trunk_selected] <= 20} {
   }
 }
 # Nets with the tree's non-default rule need the most room, so they are drawn first, then the nets with more pins.
+# Ties go by net name: the database's order of nets changes between runs of the tree step (design review J6).
 set trunk_selected [lsort -command {apply {{a b} {
   set rule_a [expr {[$a getNonDefaultRule] ne "NULL"}]
   set rule_b [expr {[$b getNonDefaultRule] ne "NULL"}]
   if {$rule_a != $rule_b} { return [expr {$rule_b - $rule_a}] }
-  expr {[llength [$b getITerms]] + [llength [$b getBTerms]] - [llength [$a getITerms]] - [llength [$a getBTerms]]}
+  set pins [expr {[llength [$b getITerms]] + [llength [$b getBTerms]] - [llength [$a getITerms]] - [llength [$a getBTerms]]}]
+  if {$pins != 0} { return $pins }
+  string compare [$a getName] [$b getName]
 }}} $trunk_selected]
 set trunk_ids [dict create]
 set trunk_nets [dict create]
@@ -1043,16 +1059,15 @@ foreach net $trunk_selected {
   dict set trunk_ids $net $trunk_id
 }
 trunk_wires::load_fixed $trunk_ids
-# Among routed wires (the ECO stage), the signal wires beside the pins of the nets to draw are cleared first. With
-# TRUNK_CLEARED_NETS set, their names are added to that file, which the ECO stage's judge reads.
-if {[llength $trunk_regions]} {
-  set trunk_cleared [trunk_wires::clear_beside $trunk_selected 200]
-  puts "trunk_wires: wires of [llength $trunk_cleared] signal nets beside the pins cleared for the router to route again"
-  if {[info exists ::env(TRUNK_CLEARED_NETS)] && [llength $trunk_cleared]} {
-    set trunk_stream [open $::env(TRUNK_CLEARED_NETS) a]
-    puts $trunk_stream [join $trunk_cleared \n]
-    close $trunk_stream
-  }
+# Among routed wires (the ECO stage), the signal wires beside the pins of the nets to draw are cleared first,
+# however many nets are drawn. With TRUNK_CLEARED_NETS set, their names are added to that file, which the ECO
+# stage's judge reads. Before detailed routing no signal net has wires, and none is cleared.
+set trunk_cleared [trunk_wires::clear_beside $trunk_selected 200]
+puts "trunk_wires: wires of [llength $trunk_cleared] signal nets beside the pins cleared for the router to route again"
+if {[info exists ::env(TRUNK_CLEARED_NETS)] && [llength $trunk_cleared]} {
+  set trunk_stream [open $::env(TRUNK_CLEARED_NETS) a]
+  puts $trunk_stream [join $trunk_cleared \n]
+  close $trunk_stream
 }
 puts "trunk_wires: [trunk_wires::load_wires $trunk_drawn $trunk_regions] wire shapes of other nets kept clear of"
 

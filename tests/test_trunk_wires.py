@@ -91,6 +91,14 @@ odb::dbObstruction_create $block [$tech findLayer M3] \\
   [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]
 """
 
+# Two buffers sized in place after the router's pin access, as the ECO stage's clock size step does: root at an even
+# site to BUFx12f and sink_b to BUFx16f. Their stored access points lie outside the new pins, and no M1 track
+# crosses the new input bars (design review J1).
+RESIZED = """
+[$block findInst root] swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+[$block findInst sink_b] swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+"""
+
 
 def openroad(tcl, path, timeout=120):
     path.write_text(tcl)
@@ -160,6 +168,22 @@ def main():
               all(row is not None and row.group(1) == "ok" for row in rows.values()) and not trunk_failures
               and re.search(r"^clock_layers: FAIL \(5 problems on 5 trunk nets; clock nets not routed: 5\)",
                             report, re.M) is not None, report)
+
+    # RESIZED BUFFERS
+    # Every trunk net is drawn, the resized buffers' inputs on their bars' centre lines, and the report passes.
+    code, output, drawn = draw("resized", RESIZED)
+    summary = re.search(r"^trunk_wires: (\d+) of (\d+) trunk nets drawn as fixed wiring", output, re.M)
+    judge("resized buffers: every trunk net drawn", code == 0 and drawn.exists() and summary is not None
+          and summary.group(1) == summary.group(2) == "5", output)
+    if code == 0 and drawn.exists():
+        result = subprocess.run([OPENROAD, "-no_init", "-no_splash", "-threads", "1", "-exit", str(CHECK)],
+                                env=dict(os.environ, CHECK_ODB=str(drawn)), capture_output=True, text=True,
+                                timeout=120)
+        report = result.stdout + result.stderr
+        judge("resized buffers: clock-layer report passes every trunk net",
+              re.search(r"^clock_layers: FAIL \(5 problems on 5 trunk nets; clock nets not routed: 5\)",
+                        report, re.M) is not None
+              and re.search(r"^trunk\s+root \(BUFx12f_ASAP7_75t_L\).*\sok$", report, re.M) is not None, report)
 
     # BLOCKED PIN
     # The drawing must stop with an error that names the net, and write nothing.
