@@ -23,6 +23,55 @@ repair_design_helper
 # 64.57% to 64.38% of the L core, at the same setup and hold slack (runs/2026-12-22-run11.rst).
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
+
+# DELAY CELLS BESIDE THEIR LOADS
+# The hold repair places a delay cell between its driver and its loads, and an HB4xp67 reaches the 70 ps limit at
+# SS with about 3 fF of load: on run 20's tree the worst delay cell nets had 7 to 12 um of wire and 57 to 65 ps of
+# estimated transition, and such nets ended at 68.99 ps after routing in run 18, 69.11 ps in run 19 and 72.11 ps in
+# run 16R, where the ECO stage can only leave them or stop. Each delay cell goes beside the centre of the pins that it
+# drives, chains from their loads back; the driver of its input is a sized cell. Moving them takes some hold delay
+# away, so hold is repaired again, and the cells of that repair are moved too.
+proc ofe_delay_cells_to_loads {} {
+  set block [ord::get_db_block]
+  set cells [lmap inst [$block getInsts] { expr {[string match HB* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  set total 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set moved 0
+    set farthest 0
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+      set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      set box [$inst getBBox]
+      set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+      if {$distance <= 1000} continue
+      $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr moved
+    }
+    puts [format "cts_repair: delay cells pass %d: %d moved beside their loads, the farthest %.2f um" $pass $moved \
+            [expr {$farthest / 1000.0}]]
+    incr total $moved
+    if {!$moved} break
+  }
+  return $total
+}
+ofe_delay_cells_to_loads
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing_helper -hold
+ofe_delay_cells_to_loads
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 report_checks -path_delay max -format end -group_path_count 1

@@ -408,3 +408,13 @@ area from the stage's report.
      - 0 router (route stage)
      -
      - ``2026-12-24-run19-partial.rst``
+   * - trial, hold delay cells beside their loads, on run 20's tree database
+     - after 52c3f97
+     - tree-stage repair session only (placement estimate)
+     - +1.24 (repair session)
+     -
+     - +15.0
+     -
+     -
+     -
+     - ``2026-12-24-delay-cells-trial.rst``
