@@ -414,13 +414,19 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
        ``BUFx4`` trunk cells found no start for any larger buffer and 705 ``BUFx8``
        none for ``BUFx12f``; a new ``BUFx16f`` finds none at an even site.
      - high
-     - ``pin_access`` before the drawing in the ECO's route session, so that new and
-       resized cells have their own points (the fix that I15 named).
-     - Reproduced on the trial copy; run 18's one clock size step (``BUFx8`` to
-       ``BUFx10``) drew without it. With ``pin_access`` first on the same copy (811 s
-       at 4 threads), the drawing's first pass drew one of the two cleared nets
-       and its repair of the other had not ended 17 minutes later, when it was
-       stopped. Not fixed.
+     - ``pin_access`` before the drawing in the ECO's route session was tried first:
+       on the trial copy it took 811 s at 4 threads, and the repair of the second
+       cleared net had not ended 17 minutes later, when it was stopped. Fixed after
+       release 1.2 instead in the drawing's starts: an upright M1 bar that no M1
+       track crosses is taken on its centre line, on the M2 tracks inside it, where
+       the router's own pin access puts a fresh ``BUFx12f`` at an even site (read on
+       the small case: x 0.027 um from the cell's origin, on the 0.045 um M2 track).
+     - ``make test-trunk-wires``, case "resized buffers": ``root`` (even site) sized
+       to ``BUFx12f`` and ``sink_b`` to ``BUFx16f`` after pin access; the script of
+       release 1.2 stops with "root/A has no access point" and "sink_b/A has no access
+       point", the fixed one draws all five nets and the clock-layer report passes
+       them; the small case then routed with the router reporting no violation. Not
+       yet in a full run; the trial copy's reproduction was not run again.
    * - J2
      - With more than 20 trunk nets to draw, the drawing reads every routed wire and
        clears none beside the pins. On the trial copy the 21 trunk nets nearest
@@ -428,9 +434,13 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
        up to M6"); the 20 nearest drew in 50 s after 1,004 signal nets were cleared.
      - medium
      - Clear beside the pins whatever the count, or fail the round with a plain
-       message past the count.
+       message past the count. Fixed after release 1.2: the wires beside the pins
+       are cleared whatever the count, the pins' boxes held in 10 um bins so that the
+       search does not grow with the number of nets; the 20-net count now only
+       decides whether other wires are read by region or all.
      - Reproduced on the trial copy; no ECO round has cleared more than one trunk
-       net so far. Not fixed.
+       net so far. The fix passes the small case and the gcd layout checks, which
+       draw fewer than 20 nets; the trial copy's case was not run again.
    * - J3
      - The ECO legalization moves free neighbours, while an unchanged trunk keeps its
        fixed stack. In the trial 1,341 trunk M2 shapes reach over or within 18 nm of
@@ -466,5 +476,8 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
      - Nets with the same rule and pin count are drawn in database order, which the
        tree step changes between runs, so the drawing can differ for one design.
      - low
-     - Break ties by net name.
-     - Read in the code only. Not fixed.
+     - Break ties by net name. Fixed after release 1.2: ties by net name, and each
+       net's pins in the order of their names.
+     - Read in the code; ``make test-trunk-wires`` and the gcd layout checks pass with
+       the fix. Whether two tree databases of one run now give one drawing was not
+       run.

@@ -389,6 +389,18 @@ Timing repair
   run 10's placement the hold repair met the same 15 ps margin with 2,067 cells
   against 3,559 buffers, and the utilization after the tree fell from 64.57% to
   64.38% of the L core, with the same setup and hold slacks at the end of the step.
+* The repair chooses ``HB4xp67`` for every delay cell, which reaches the 70 ps limit
+  at SS with about 3 fF of load (63.8 ps rise into 2.88 fF in the kit's Liberty), and
+  places it between its driver and its loads. Run 16R failed sign-off on such a net
+  (72.1 ps), and runs 18 and 19 ended within 1 ps of the ECO judge's 69 ps limit on
+  others. From the commit after release 1.2 that carries
+  ``runs/2026-12-24-delay-cells-trial.rst``, each delay cell is moved beside the
+  centre of the pins it drives (chains settle from their loads back), hold is
+  repaired again, since the output wire had been hold delay, and that repair's
+  cells are moved too. On run 20's tree database the delay cells' output nets above
+  60 ps at SS (placement estimate) went from 6 to 0 and the worst from 64.7 to
+  58.9 ps, for 14 more cells at the same 15 ps hold margin. No routed run has used it
+  yet.
 
 In run 7 the tree left 18 endpoints failing setup, which the repair met (WNS +0.95
 ps with placement parasitics). Hold repair inserted 8,712 buffers (3% of the area),
