@@ -30,7 +30,10 @@ repair_timing_helper
 # estimated transition, and such nets ended at 68.99 ps after routing in run 18, 69.11 ps in run 19 and 72.11 ps in
 # run 16R, where the ECO stage can only leave them or stop. Each delay cell goes beside the centre of the pins that it
 # drives, chains from their loads back; the driver of its input is a sized cell. Moving them takes some hold delay
-# away, so hold is repaired again, and the cells of that repair are moved too.
+# away, so hold is repaired again, and the cells of that repair are moved too. The move starts from a legal
+# placement: moved ahead of the first legalization, among the repair's 2,725 new cells not yet legal, the delay cells of
+# run 21's tree were pushed up to 9.6 um from their loads again (12 output nets above 60 ps at SS against 6 without
+# the move), while from a legal placement (the trial on run 20's tree) none was left above 60 ps.
 proc ofe_delay_cells_to_loads {} {
   set block [ord::get_db_block]
   set cells [lmap inst [$block getInsts] { expr {[string match HB* [[$inst getMaster] getName]] ? $inst : [continue]} }]
@@ -66,6 +69,7 @@ proc ofe_delay_cells_to_loads {} {
   }
   return $total
 }
+detailed_placement
 ofe_delay_cells_to_loads
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
