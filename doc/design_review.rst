@@ -439,8 +439,13 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
        search does not grow with the number of nets; the 20-net count now only
        decides whether other wires are read by region or all.
      - Reproduced on the trial copy; no ECO round has cleared more than one trunk
-       net so far. The fix passes the small case and the gcd layout checks, which
-       draw fewer than 20 nets; the trial copy's case was not run again.
+       net so far. Run again on run 20's routed database (``5_route.odb``): the 21
+       trunk nets nearest ``clkbuf_leaf_157_u_velocity.gated_clk`` lost their
+       wiring, then release 1.2's script drew 7 of 21 in its first pass and stopped
+       with 14 nets undrawn ("no way up to M6"), and the fixed one cleared the wires of 1,161 signal nets beside their pins and drew
+       21 of 21 in its first pass (235 s at 2 threads). The case is a script under
+       ``scripts/trials/redraw_nearest.tcl``; it is not in CI (it needs a routed
+       block).
    * - J3
      - The ECO legalization moves free neighbours, while an unchanged trunk keeps its
        fixed stack. In the trial 1,341 trunk M2 shapes reach over or within 18 nm of
