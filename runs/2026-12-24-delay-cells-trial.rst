@@ -42,7 +42,7 @@ The setup figures are not comparable: the trial's session repaired setup once mo
 Trial
 -----
 
-``flow/cts_repair.tcl`` with the move (the commit that carries this record), run as the flow runs
+``flow/cts_repair.tcl`` with the move (commit cd2c258), run as the flow runs
 it (``RUN_SCRIPT=flow/cts_repair.tcl``, 3 threads) in a worktree on a copy of run
 20's ``4_1_cts.odb``. That file is the one that the repair session writes back, so
 the trial's input already held the first repair's delay cells: its transition repair
@@ -57,11 +57,47 @@ and first hold repair found little (4 endpoints, 4 cells). Then:
 * After legalization the session reported hold +15.01 ps (``clk``) and +15.08 ps
   (``hclk``), setup +1.24 ps.
 
-What was not run: global routing, detailed routing and the ECO stage after the move,
-so no routed transition exists for it; the trial did not start from the tree
-builder's own database. The 22 nets still above 55 ps are mostly chains of two
-delay cells a fraction of a micrometre apart, whose second cell sees the first's
-slow output: wire is no longer their cause.
+Run 21 (first form in the flow)
+-------------------------------
 
-The move is in the flow from the commit that carries this record; no release run
-has used it yet.
+Commit cd2c258 put the move into ``flow/cts_repair.tcl`` ahead of the step's
+legalization. Run 21, ``make cts`` and then ``make signoff`` from a clean clone of
+that commit at ``NUM_CORES=12``, built the tree with the move (``cts_repair: delay
+cells pass 1: 979 moved beside their loads, the farthest 10.03 um``; the second hold
+repair found 13 endpoints and inserted 13 cells) and was stopped by hand in its
+global route (below). The survey of its tree database read worse than run 20's
+without the move: 12 output nets above 60 ps at SS (run 20: 6), the worst 64.03 ps,
+17 spreading over 8 um (run 20: 37). Moved among the repair's 2,725 new cells before
+any of them was legal, the delay cells were pushed away from their loads again by the
+legalization, up to 9.6 um.
+
+Trial 2 (the flow's form from commit ce56634)
+---------------------------------------------
+
+The move now follows the step's first legalization, as in the trial above. Run in a
+worktree from run 21's placed database through ``do-4_1_cts`` and the repair session
+at 3 threads: the tree repair found 1,632 endpoints and inserted 2,104 cells, as in
+run 20 at 12 threads; ``delay cells pass 1: 1146 moved``, hold after the move 10.9 ps,
+the second repair 13 endpoints and 13 cells, of which 10 moved; at the end setup
+-11.70 ps and hold +15.01 ps in the session (run 20 without the move: -9.39 and
++15.01 ps). The survey:
+
+=============================================  =============  =============
+figure                                         run 20 (none)  trial 2
+=============================================  =============  =============
+delay cells                                    1,725          1,738
+output nets above 55 / 60 / 63 ps at SS        56 / 6 / 3     22 / 0 / 0
+worst output net at SS                         64.66 ps       58.91 ps
+output nets spreading over 6 / 8 um            140 / 37       3 / 0
+worst setup / hold, survey session (SS / FF)   -11.7 / 14.8   -13.7 / 14.9
+=============================================  =============  =============
+
+The move costs about 2 ps of setup at the tree stage's estimate, which the global
+route's repair meets again in the runs so far (run 20 opened the stage at -9.39 ps).
+
+What was not run: global routing, detailed routing and the ECO stage after the
+move, so no routed transition exists for it. The 22 nets still above 55 ps are
+mostly chains of two delay cells a fraction of a micrometre apart, whose second cell
+sees the first's slow output: wire is no longer their cause.
+
+The move is in the flow from commit ce56634; no release run has used it yet.

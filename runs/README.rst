@@ -409,9 +409,29 @@ area from the stage's report.
      -
      - ``2026-12-24-run19-partial.rst``
    * - trial, hold delay cells beside their loads, on run 20's tree database
-     - after 52c3f97
+     - cd2c258
      - tree-stage repair session only (placement estimate)
      - +1.24 (repair session)
+     -
+     - +15.0
+     -
+     -
+     -
+     - ``2026-12-24-delay-cells-trial.rst``
+   * - run 21, make cts then make signoff from a clean clone (delay cells moved before legalization), stopped by hand
+     - cd2c258
+     - global route (stopped); its tree read worse than run 20's: 12 delay-cell nets above 60 ps
+     - -9.4 (tree stage, placement estimate)
+     -
+     - +15.0
+     -
+     -
+     -
+     - ``2026-12-24-delay-cells-trial.rst``
+   * - trial 2, delay cells moved after the first legalization, from run 21's placement
+     - ce56634
+     - tree stage and its repair at 3 threads (placement estimate): 0 delay-cell nets above 60 ps
+     - -11.7 (repair session)
      -
      - +15.0
      -
