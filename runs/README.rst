@@ -438,3 +438,13 @@ area from the stage's report.
      -
      -
      - ``2026-12-24-delay-cells-trial.rst``
+   * - run 20, third clean make signoff of release 1.2, not finished (slower machine)
+     - 83c4899
+     - ECO stage, first round, when recorded; fingerprint equal to run 18's up to the detailed route's first iteration
+     -
+     -
+     -
+     - 0
+     - 0 router (route stage)
+     -
+     - ``2026-12-24-run20-partial.rst``

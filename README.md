@@ -141,20 +141,35 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   notes, Repeatability; a round trip of the tree's database through DEF, which
   would give one order, is not tried); the ECO stage's judge makes the sign-off's
   transition verdict independent of that spread, but no commit has yet been run
-  clean twice with the same verdict, release 1.2's included;
+  clean twice with the same verdict, release 1.2's included. Run 20, the third
+  clean run of 83c4899, was in its ECO stage when these files were written
+  (`runs/2026-12-24-run20-partial.rst`): its fingerprint equals run 18's up to the
+  tree step's database checksum, its global route lines are the same, and it parts
+  at the detailed route's first iteration (25,363 violations against 25,567); its
+  ECO stage opened at setup 21.9 ps, hold 9.0 ps and 171 nets above the mark (run
+  18: 22.8, 9.0, 176; run 19: 21.4, 9.0, 164);
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
   passed at its 69 ps limit; run 16R failed on a net of the same kind at 72.1 ps,
   and in run 19 the judge stopped one at 69.1 ps after round 2.
-  The hold repair of the tree stage places weak delay cells far from their loads,
-  and that cause is not fixed;
-- the trunk drawing's review findings J1 to J6 (`doc/design_review.rst`), none fixed in
-  release 1.2: the ECO redraw of a buffer resized to some larger masters at an even
-  site finds no access point and stops the stage (J1, high; run 18's size step drew),
-  a round that clears more than 20 trunk nets draws without clearing beside their
-  pins and fails (J2), and fixed trunk stacks are not checked against cells that the
-  ECO legalization moves beside them (J3);
+  The cause, the tree stage's hold repair placing weak `HB4xp67` cells several
+  micrometres from their loads, is addressed on main after release 1.2 (commit
+  ce56634: each delay cell moved beside its loads after the first legalization,
+  hold repaired again): on the tree stage's placement estimate the delay-cell nets
+  above 60 ps at SS went from 6 to 0 (`runs/2026-12-24-delay-cells-trial.rst`).
+  Its first form (cd2c258, moved before legalization) made it worse in run 21's
+  tree (12 nets). No routed run has used the corrected form, so the routed margin is
+  not known;
+- the trunk drawing's review findings (`doc/design_review.rst`): none was fixed in
+  release 1.2. On main after it, J1 (a buffer resized at an even site found no
+  access point and stopped the ECO stage; a small case in `make test-trunk-wires`
+  fails on release 1.2's script and passes), J2 (past 20 trunk nets the drawing
+  cleared nothing beside their pins; on run 20's routed database release 1.2's
+  script left 14 of 21 cleared nets undrawn, the fix drew all 21) and J6 (drawing
+  order by database order) are fixed, and no full run has used them yet. J3 (fixed
+  trunk stacks are not checked against cells that the ECO legalization moves
+  beside them), J4 and J5 stay open;
 - the tree stage judges drawn trunk nets by the placement estimate rather than the
   drawing's wire model; on the trial the extracted drawn trunks read at most 1.09
   times the estimate, inside the 1.2 that its 33 ps mark allows
@@ -165,10 +180,17 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
+Main after release 1.2 (not yet in a release run): the trunk drawing's fixes for
+J1, J2 and J6 (commit 52c3f97) and the tree stage's delay cells beside their loads
+(commits cd2c258 and ce56634). Release 1.2 is commit 83c4899; its flow files are the
+ones that runs 18, 19 and 20 used. Run 21 (cd2c258) was stopped by hand at its global
+route: this session's machine ran the flow about 2.3 times slower than run 18's
+(placement repair 22 min 51 s against about 9 minutes, global route 62 minutes
+against 30), so it could not have ended in the session, and it slowed run 20.
+
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 29eefe5 with
 an empty HOME in 9 minutes (521 s, beside a `make signoff` run); later commits change
-only documents and run records. The flow's files up to the signed database are those
-of commit 83c4899 (release 1.2). The figures in the tables come from run 18 (commit
+only documents and run records. The figures in the tables come from run 18 (commit
 83c4899) unless a column names another run.
 
 ## Using the repository
