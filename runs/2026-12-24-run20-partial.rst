@@ -4,7 +4,7 @@ Run 20: third clean make signoff of release 1.2, not finished
 Run 20 is ``make signoff NUM_CORES=12 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` from a
 fresh clone of commit 83c4899 (release 1.2) with an empty ``build/`` and the lock
 beside the clone, on a 15-core, 47 GB machine (AMD EPYC) that replaced run 18's. It
-started at 17:34 UTC. This record was written at 22:20 with the run in its ECO
+started at 17:34 UTC. This record was written at 22:10 with the run in its ECO
 stage's first round; its sign-off verdict and full fingerprint do not exist yet, so
 it does not show that release 1.2 repeats.
 
@@ -13,7 +13,7 @@ The machine ran every step slower than run 18's: placement's repair 22 min 51 s
 (1,784 s), detailed routing 1 h 42 min 47 s at 949% CPU (38 min 18 s), peak 37.4 GB
 (37.6 GB). For about 80 minutes of the global and detailed route, run 21 and two
 trials ran beside it on 1 to 3 cores, and from 18:50 to 19:05 a survey on 2 cores;
-run 21 was stopped at 21:22.
+run 21 was stopped at 21:18.
 
 Fingerprint against run 18's
 ----------------------------
