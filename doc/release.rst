@@ -51,6 +51,17 @@ cell 8.6 um from its load, the kind of net that failed run 16R: the limit holds 
 0.01 ps to spare there. The flow does not repeat from the tree step on
 (implementation notes, Repeatability); a second clean run of commit 83c4899 is the
 check that the verdict repeats, and until it is recorded this release has run once.
+Run 19 (``runs/2026-12-24-run19-partial.rst``) and run 20
+(``runs/2026-12-24-run20-partial.rst``), clean runs of commit 83c4899, were recorded
+in their ECO stages without a verdict. Run 20's fingerprint equals run 18's up to
+the detailed route's first iteration.
+
+After release 1.2, on main and not yet in a release run: the trunk drawing takes an
+upright M1 bar that no track crosses on its centre line (design review J1), clears
+beside the pins however many trunk nets it draws (J2) and orders nets and pins by
+name (J6), commit 52c3f97; the tree stage moves each hold delay cell beside its loads
+after its first legalization and repairs hold again (commit ce56634,
+``runs/2026-12-24-delay-cells-trial.rst``).
 
 Release 1.1
 -----------
