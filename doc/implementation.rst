@@ -850,8 +850,9 @@ instance's own orientation. Attempts 4 and 5 mirrored the offset again for cells
 M1 shape for 18 of 4,431 pins with access points (the first 3,000 cells named
 ``clk*`` in ce9e5d1's globally routed database); the drawing in
 the flow takes the offset as it is and uses a point only where it lies inside the
-pin's shape, since a resized cell keeps its old master's point (design review I15). Each lies on an M1 track and an M2 track, so a ``VIA12`` can
-stand on it. A clock gate's pins have M2 shapes as well, and there the stack starts
+pin's shape, since a resized cell keeps its old master's point (design review I15). Each lies on an M2 track, and on an M1 track unless
+the pin's upright bar lies between tracks (a cell at an even site), where it stands
+on the bar's centre line as the router's does, so a ``VIA12`` can stand on it. A clock gate's pins have M2 shapes as well, and there the stack starts
 with a ``VIA23`` on the M2 shape, since a ``VIA12`` at the access point breaks M1
 spacing to the cell's own metal. Where the stack from the preferred point is blocked,
 we try the other crossings of M1 and M2 tracks inside the pin shape. A port stack
@@ -952,7 +953,12 @@ net was drawn (27 s for the whole drawing session). A trunk net that still finds
 room stops the stage with its name. Run 18's first ECO round took the same size step
 and drew the net again in the same way (169 signal nets cleared), and its router
 routed them at its first attempt (``runs/2026-12-24-run18.rst``). Design review rows
-J1 to J3 list the cases that this does not yet cover.
+J1 to J3 list the cases that release 1.2 does not cover. After release 1.2 the
+clearing runs whatever the number of nets to draw, with the pins' boxes in 10 um
+bins (J2: on run 20's routed database 21 cleared trunk nets drew after 1,161 signal
+nets were cleared, where release 1.2's script left 14 undrawn), and an upright M1
+pin bar that no M1 track crosses, as at an even site, gives starts on its centre
+line, where the router's own pin access puts them (J1).
 
 Extraction and LVS
 ~~~~~~~~~~~~~~~~~~
