@@ -188,9 +188,10 @@ route: this session's machine ran the flow about 2.3 times slower than run 18's
 (placement repair 22 min 51 s against about 9 minutes, global route 62 minutes
 against 30), so it could not have ended in the session, and it slowed run 20.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 29eefe5 with
-an empty HOME in 9 minutes (521 s, beside a `make signoff` run); later commits change
-only documents and run records. The figures in the tables come from run 18 (commit
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ce56634 with
+an empty HOME in 26 min 32 s, beside run 20's ECO stage on the slower machine (commit
+29eefe5: 521 s on run 18's machine); later commits change only documents, run
+records and a trial script outside CI. The figures in the tables come from run 18 (commit
 83c4899) unless a column names another run.
 
 ## Using the repository
