@@ -54,7 +54,10 @@ check that the verdict repeats, and until it is recorded this release has run on
 Run 19 (``runs/2026-12-24-run19-partial.rst``) and run 20
 (``runs/2026-12-24-run20-partial.rst``), clean runs of commit 83c4899, were recorded
 in their ECO stages without a verdict. Run 20's fingerprint equals run 18's up to
-the detailed route's first iteration.
+the detailed route's first iteration, and its ECO stage shows a defect of this
+release: the first round's transition repair put eight buffers on one net of a
+multiplier path and round 2 opened at setup -86.8 ps, which the stage neither repairs
+nor checks, so its sign-off is expected to fail on ``slack``.
 
 After release 1.2, on main and not yet in a release run: the trunk drawing takes an
 upright M1 bar that no track crosses on its centre line (design review J1), clears

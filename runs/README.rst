@@ -440,8 +440,8 @@ area from the stage's report.
      - ``2026-12-24-delay-cells-trial.rst``
    * - run 20, third clean make signoff of release 1.2, not finished (slower machine)
      - 83c4899
-     - ECO stage, first round, when recorded; fingerprint equal to run 18's up to the detailed route's first iteration
-     -
+     - ECO stage, second round, when recorded; fingerprint equal to run 18's up to the detailed route's first iteration; round 1's transition repair cost setup (8 buffers on one net)
+     - -86.8 (round 2 opening, extracted)
      -
      -
      - 0

@@ -148,6 +148,13 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   at the detailed route's first iteration (25,363 violations against 25,567); its
   ECO stage opened at setup 21.9 ps, hold 9.0 ps and 171 nets above the mark (run
   18: 22.8, 9.0, 176; run 19: 21.4, 9.0, 164);
+- the ECO stage's transition repair can cost setup unchecked, a defect of release
+  1.2 that run 20 shows: its first round split a 28.6 um net from the AOI211x1
+  `_169533_` with eight `BUFx4f` (about 170 ps), since the repair judges the nets it
+  creates without parasitics, and round 2 opened at setup -86.8 ps on the extracted
+  database. The stage repairs no setup and has no setup check, so sign-off's `slack`
+  item is expected to fail on run 20. The fix (take back a repair's buffers on
+  failing paths, then fail the stage naming the path) is not written;
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
