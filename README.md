@@ -191,9 +191,9 @@ Main after release 1.2 (not yet in a release run): the trunk drawing's fixes for
 J1, J2 and J6 (commit 52c3f97) and the tree stage's delay cells beside their loads
 (commits cd2c258 and ce56634). Release 1.2 is commit 83c4899; its flow files are the
 ones that runs 18, 19 and 20 used. Run 21 (cd2c258) was stopped by hand at its global
-route: this session's machine ran the flow about 2.3 times slower than run 18's
-(placement repair 22 min 51 s against about 9 minutes, global route 62 minutes
-against 30), so it could not have ended in the session, and it slowed run 20.
+route: the machine of runs 20 and 21 ran the flow about 2.3 times slower than run
+18's (placement repair 22 min 51 s against about 9 minutes, global route 62 minutes
+against 30), so run 21 would have taken about seven hours, and it slowed run 20.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ce56634 with
 an empty HOME in 26 min 32 s, beside run 20's ECO stage on the slower machine (commit
