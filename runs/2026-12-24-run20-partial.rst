@@ -71,6 +71,13 @@ setup goes on unchecked to sign-off. Its fix (a setup check after the transition
 repair that takes back the buffers on failing paths and tries the halfway buffer,
 and a stage failure naming the path if setup stays negative) is not written.
 
+At 23:50 the run was in its third ECO round. Round 2's session read setup -86.8 ps
+after each of its steps (it repairs no setup) and rerouted 66 nets; its judge then
+read::
+
+    eco_judge: worst pin _113137_/A at 65.29 ps; 0 pins above the judge's limit of 69.0 ps
+    eco_stage: round 2 leaves 1 nets to its judge, so round 3 runs
+
 Not known: the rest of the ECO stage, the sign-off verdict, the own checks, the
 ``--release`` run and the full fingerprint. The run's folder is outside the
 repository.
