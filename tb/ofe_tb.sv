@@ -797,7 +797,8 @@ module ofe_tb;
   endtask
 
   task automatic bus_reset();
-    logic [31:0] first_write;
+    logic [31:0]  first_write;
+    logic [249:0] kept;
     first_write = 32'h0002_0077;
     plain_setup();
     bus.write(IRQ_ENABLE, 32'h7);
@@ -805,6 +806,11 @@ module ofe_tb;
     bus_run();
     release_count = 1;
     wait_outputs(0, 30);
+
+    // COEF_DATA has no reset value and keeps its word over hresetn
+    kept = coefficients[5] ^ {25{10'h2D3}};
+    bus.put_word(kept);
+    bus_run();
 
     // hresetn falls in the data phase of a write
     @(negedge hclk);
@@ -822,7 +828,8 @@ module ofe_tb;
     bus.expect_register(CONFIG, first_write, CONFIG_MASK, "CONFIG written in the first cycle after hresetn");
     bus.expect_register(IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after hresetn");
     bus.expect_register(IRQ_STATUS, 0, 32'h7, "IRQ_STATUS after hresetn");
-    bus.expect_register(COEF_DATA, 0, 32'hFFFF_FFFF, "COEF_DATA0 after hresetn");
+    bus.expect_register(COEF_DATA, 32'(kept), 32'hFFFF_FFFF, "COEF_DATA0 after hresetn");
+    bus.expect_register(COEF_DATA + 12'h1C, 32'(kept >> 224), 32'hFFFF_FFFF, "COEF_DATA7 after hresetn");
     bus.expect_register(TILE_COUNT, 0, 32'hFFFF_FFFF, "TILE_COUNT after hresetn");
     bus.irq_is(1'b0, "after hresetn");
     bus_run();
@@ -956,7 +963,7 @@ module ofe_tb;
     bus.expect_register(IRQ_ENABLE, 0, 32'h7, "IRQ_ENABLE reset value");
     bus.expect_register(TILE_COUNT, 0, 32'hFFFF_FFFF, "TILE_COUNT reset value");
     for (int index = 0; index < 8; index++)
-      bus.expect_register(COEF_DATA + 12'(4 * index), 0, 32'hFFFF_FFFF, "COEF_DATA reset value");
+      bus.expect_register(COEF_DATA + 12'(4 * index), 0, 0, "COEF_DATA at power-up, no reset value");
     bus.status_is(CORE_READY, STATUS_MASK, "after reset");
     bus.expect_register(12'h01C, 0, 32'hFFFF_FFFF, "unmapped 0x01C");
     bus.expect_register(12'h044, 0, 32'hFFFF_FFFF, "unmapped 0x044");
