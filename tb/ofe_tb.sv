@@ -8,13 +8,13 @@ module ofe_tb;
   localparam int FLOW_OFFSET = 969;
   localparam int REGION_OFFSET = 1169;
   localparam int FIFO_DEPTH = 16;
-  localparam real HCLK_PERIOD = 2.5;
   localparam int MAXIMUM_FAILURES = 8;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int RUN_CYCLES = 2000000;
 
   // CLOCKS AND RESETS
-  real  clk_period = 1.0;  // ns, from +period_ns
+  real  clk_period = 1.0;   // ns, from +period_ns
+  real  hclk_period = 2.5;  // ns
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
@@ -30,7 +30,7 @@ module ofe_tb;
   // instead of lining up
   initial begin
     #(0.31ns);
-    forever #(HCLK_PERIOD * 0.5ns) hclk = ~hclk;
+    forever #(hclk_period * 0.5ns) hclk = ~hclk;
   end
 
   // DEVICE UNDER TEST
@@ -213,16 +213,46 @@ module ofe_tb;
   int failures = 0;
 
   task automatic stop_run();
-    if (failures + sink_failures == 0)
+    if (failures + sink_failures + sweep_failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL run=%s: %0d failures", test_name, failures + sink_failures);
+      $display("BENCH FAIL run=%s: %0d failures", test_name, failures + sink_failures + sweep_failures);
     $finish;
   endtask
 
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL run=%s at %0t: %s", test_name, $time, message);
+  endfunction
+
+  // A sweep prints its first few failures and ends with one failure that counts them, so
+  // that a broken case does not stop the run before the other sweeps have run.
+  int sweep_failures = 0;
+  int sweep_cases = 0;
+  int failed_cases = 0;
+  int failed_case = 0;  // the case that failed last
+
+  function automatic void sweep_fail(string message);
+    sweep_failures++;
+    if (failed_case != sweep_cases)
+      failed_cases++;
+    failed_case = sweep_cases;
+    if (sweep_failures <= 4)
+      $display("BENCH FAIL run=%s at %0t: %s", test_name, $time, message);
+  endfunction
+
+  function automatic void end_sweep(string what);
+    if (sweep_failures > 0) begin
+      failures++;
+      $display("BENCH FAIL run=%s at %0t: %s: %0d of %0d cases failed, %0d failed checks", test_name, $time,
+               what, failed_cases, sweep_cases, sweep_failures);
+    end else begin
+      $display("%s: %0d cases passed", what, sweep_cases);
+    end
+    sweep_failures = 0;
+    sweep_cases = 0;
+    failed_cases = 0;
+    failed_case = 0;
   endfunction
 
   always @(posedge clk)
@@ -433,7 +463,7 @@ module ofe_tb;
     logic first_error;
     first_error = 1'b0;
     waits = 0;
-    #(HCLK_PERIOD * 0.1ns);
+    #(hclk_period * 0.1ns);
     while (!hreadyout) begin
       if (hresp)
         first_error = 1'b1;
@@ -445,7 +475,7 @@ module ofe_tb;
         break;
       end
       @(negedge hclk);
-      #(HCLK_PERIOD * 0.1ns);
+      #(hclk_period * 0.1ns);
     end
     rdata = hrdata;
     error = hresp;
@@ -818,7 +848,7 @@ module ofe_tb;
     @(negedge hclk);
     idle_address();
     hwdata = 32'h0003_1234;
-    #(HCLK_PERIOD * 0.3ns);
+    #(hclk_period * 0.3ns);
     hresetn = 1'b0;
     wait_hclk(10);
 
@@ -848,7 +878,7 @@ module ofe_tb;
     // segment 2 passes wholly while hresetn is low: its own bundle, no event counted
     bus.apply(segment_config(2));
     bus_run();
-    #(HCLK_PERIOD * 0.45ns);
+    #(hclk_period * 0.45ns);
     hresetn = 1'b0;
     release_count = 3;
     wait_outputs(2, output_count(2));
@@ -870,7 +900,7 @@ module ofe_tb;
     // both resets: the core waits for the default bundle
     bus.apply(segment_config(2));
     bus_run();
-    #(HCLK_PERIOD * 0.2ns);
+    #(hclk_period * 0.2ns);
     hresetn = 1'b0;
     #(clk_period * 2.3ns);
     rst_n = 1'b0;
@@ -883,6 +913,302 @@ module ofe_tb;
     rst_n = 1'b1;
     wait_all_outputs();
     final_checks(0, 1, TILE_DONE);
+    register_block_resets();
+  endtask
+
+  // REGISTER-BLOCK RESET SWEEPS
+  // These drive the bus by hand and must run while the bus script is idle.
+  logic [249:0] stored [0:63];    // the coefficient memory's words as the sweeps wrote them
+  logic [31:0]  sweep_state = 32'h1;
+
+  function automatic logic [31:0] sweep_random();
+    sweep_state ^= sweep_state << 13;
+    sweep_state ^= sweep_state >> 17;
+    sweep_state ^= sweep_state << 5;
+    return sweep_state;
+  endfunction
+
+  function automatic logic [249:0] random_word();
+    logic [255:0] word;
+    for (int index = 0; index < 8; index++)
+      word[32 * index +: 32] = sweep_random() | 32'h0000_0100;
+    return word[249:0];
+  endfunction
+
+  task automatic hand_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] rdata, output logic error, output int waits);
+    @(negedge hclk);
+    address_phase(write, address, 1'b1);
+    @(negedge hclk);
+    idle_address();
+    hwdata = write ? data : noise();
+    finish_data_phase(rdata, error, waits);
+  endtask
+
+  task automatic hand_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    hand_transfer(1'b1, address, data, rdata, error, waits);
+    if (error)
+      sweep_fail($sformatf("%s: write of %h to %h got ERROR", what, data, address));
+  endtask
+
+  task automatic hand_read(input logic [11:0] address, output logic [31:0] rdata, input string what);
+    logic error;
+    int   waits;
+    hand_transfer(1'b0, address, 0, rdata, error, waits);
+    if (error)
+      sweep_fail($sformatf("%s: read of %h got ERROR", what, address));
+  endtask
+
+  task automatic hand_poll(input logic [31:0] bits, input logic [31:0] value, input int limit,
+                           input string what);
+    logic [31:0] rdata;
+    int          cycles;
+    cycles = 0;
+    rdata = ~value;
+    while ((rdata & bits) != value && cycles < limit) begin
+      hand_read(STATUS, rdata, what);
+      cycles += 2;
+    end
+    if ((rdata & bits) != value)
+      sweep_fail($sformatf("%s: STATUS still reads %h after %0d hclk cycles", what, rdata, limit));
+  endtask
+
+  task automatic hand_put_word(input logic [249:0] word, input string what);
+    for (int index = 0; index < 8; index++)
+      hand_write(COEF_DATA + 12'(4 * index), 32'(word >> (32 * index)), what);
+  endtask
+
+  task automatic hand_get_word(output logic [249:0] word, input string what);
+    logic [255:0] value;
+    for (int index = 0; index < 8; index++)
+      hand_read(COEF_DATA + 12'(4 * index), value[32 * index +: 32], what);
+    if (value[255:250] != 0)
+      sweep_fail($sformatf("%s: bits 31:26 of COEF_DATA7 read %b", what, value[255:250]));
+    word = value[249:0];
+  endtask
+
+  task automatic hand_read_command(input int address, output logic [249:0] word, input string what);
+    hand_write(COEF_CMD, 32'(address), what);
+    hand_poll(COEF_PENDING, 0, 2000, what);
+    hand_get_word(word, what);
+  endtask
+
+  // hresetn falls a fraction of a cycle after a rising edge and rises just after the last
+  // of the given number of rising edges that see it low
+  task automatic hresetn_pulse(input int edges, input real fall);
+    @(posedge hclk);
+    #(hclk_period * fall * 1ns);
+    hresetn = 1'b0;
+    repeat (edges)
+      @(posedge hclk);
+    #(hclk_period * 0.1ns);
+    hresetn = 1'b1;
+  endtask
+
+  // COEF_DATA0 to COEF_DATA7 keep their values over a register-block reset of any length,
+  // while CONFIG shows that the reset has acted
+  task automatic coef_data_over_resets();
+    logic [249:0] word;
+    logic [249:0] found;
+    logic [31:0]  rdata;
+    for (int edges = 1; edges <= 20; edges++) begin
+      sweep_cases++;
+      word = random_word();
+      hand_put_word(word, "COEF_DATA before hresetn");
+      hand_get_word(found, "COEF_DATA before hresetn");
+      if (found != word)
+        sweep_fail($sformatf("COEF_DATA before hresetn: read %h, written %h", found, word));
+      hand_write(CONFIG, 32'h0003_0000 | 32'(edges), "CONFIG before hresetn");
+      hresetn_pulse(edges, 0.05 + 0.045 * real'(edges));
+      wait_hclk(8);
+      hand_get_word(found, "COEF_DATA after hresetn");
+      for (int index = 0; index < 8; index++)
+        if (32'(found >> (32 * index)) != 32'(word >> (32 * index)))
+          sweep_fail($sformatf("hresetn low for %0d rising edges: COEF_DATA%0d reads %h, written %h",
+                               edges, index, 32'(found >> (32 * index)), 32'(word >> (32 * index))));
+      hand_read(CONFIG, rdata, "CONFIG after hresetn");
+      if ((rdata & CONFIG_MASK) != CONFIG_RESET)
+        sweep_fail($sformatf("hresetn low for %0d rising edges: CONFIG reads %h, expected its reset value",
+                             edges, rdata));
+    end
+    end_sweep("COEF_DATA over hresetn of 1 to 20 edges");
+  endtask
+
+  // A transfer in the first cycles after a short hresetn pulse is held until the register
+  // block is out of reset and then performed. The block's reset values and the words of
+  // the coefficient memory tell whether it was.
+  localparam int FIRST_CONFIG_WRITE = 0;
+  localparam int FIRST_CONFIG_READ = 1;
+  localparam int FIRST_COEF_READ = 2;
+  localparam int FIRST_COEF_WRITE = 3;
+  localparam int FIRST_APPLY = 4;
+
+  task automatic first_transfer(input int edges, input int delay, input int kind);
+    logic [31:0]  rdata;
+    logic [31:0]  value;
+    logic         error;
+    int           waits;
+    int           address;
+    logic [249:0] word;
+    logic [249:0] found;
+    string        what;
+    what = $sformatf("%s in cycle %0d after a %0d-edge hresetn pulse",
+                     kind == FIRST_CONFIG_WRITE ? "CONFIG write" : kind == FIRST_CONFIG_READ ? "CONFIG read" :
+                     kind == FIRST_COEF_READ ? "COEF_CMD read command" :
+                     kind == FIRST_COEF_WRITE ? "COEF_CMD write command" : "APPLY", delay + 1, edges);
+    sweep_cases++;
+    address = 40 + int'(sweep_random() % 8);
+    word = random_word();
+    value = 32'h0002_0000 | 32'(edges << 8) | 32'(delay << 4) | 32'(kind);
+    hand_poll(COEF_PENDING | APPLY_PENDING, 0, 2000, "idle before the pulse");
+    hand_write(CONFIG, 32'h0001_2345, what);
+    hand_put_word(word, what);
+
+    hresetn_pulse(edges, 0.6);
+    wait_hclk(delay);
+    case (kind)
+      FIRST_CONFIG_WRITE: hand_transfer(1'b1, CONFIG, value, rdata, error, waits);
+      FIRST_CONFIG_READ: hand_transfer(1'b0, CONFIG, 0, rdata, error, waits);
+      FIRST_COEF_READ: hand_transfer(1'b1, COEF_CMD, 32'(address), rdata, error, waits);
+      FIRST_COEF_WRITE: hand_transfer(1'b1, COEF_CMD, 32'h100 | 32'(address), rdata, error, waits);
+      default: hand_transfer(1'b1, CONTROL, 32'h1, rdata, error, waits);
+    endcase
+    if (error || (delay == 0 && waits == 0))
+      sweep_fail($sformatf("%s: response %0d after %0d wait states, expected OKAY after at least %0d",
+                           what, error, waits, delay == 0 ? 1 : 0));
+
+    case (kind)
+      FIRST_CONFIG_WRITE: begin
+        wait_hclk(8);
+        hand_read(CONFIG, rdata, what);
+        if ((rdata & CONFIG_MASK) != value)
+          sweep_fail($sformatf("%s: CONFIG reads %h, written %h", what, rdata, value));
+      end
+      FIRST_CONFIG_READ: begin
+        if ((rdata & CONFIG_MASK) != CONFIG_RESET)
+          sweep_fail($sformatf("%s: read %h, expected the reset value %h", what, rdata, CONFIG_RESET));
+      end
+      FIRST_COEF_READ, FIRST_COEF_WRITE: begin
+        hand_poll(COEF_PENDING, 0, 2000, what);
+        hand_read(IRQ_STATUS, rdata, what);
+        if ((rdata & COEF_DONE) == 0)
+          sweep_fail($sformatf("%s: IRQ_STATUS reads %h, the command did not finish", what, rdata));
+        if (kind == FIRST_COEF_WRITE) begin
+          stored[address] = word;
+          hand_read_command(address, found, what);
+        end else begin
+          hand_get_word(found, what);
+        end
+        if (found != stored[address])
+          sweep_fail($sformatf("%s: word %0d reads %h, expected %h", what, address, found, stored[address]));
+        stored[address] = found;
+      end
+      default: begin
+        hand_poll(APPLY_PENDING, APPLY_PENDING, 8, {what, ": APPLY_PENDING never rose"});
+        hand_poll(APPLY_PENDING, 0, 2000, what);
+      end
+    endcase
+    hand_write(IRQ_STATUS, 32'h7, what);
+  endtask
+
+  task automatic first_transfers();
+    for (int edges = 1; edges <= 3; edges++)
+      for (int kind = FIRST_CONFIG_WRITE; kind <= FIRST_APPLY; kind++)
+        first_transfer(edges, 0, kind);
+    for (int edges = 1; edges <= 2; edges++)
+      for (int delay = 1; delay <= 3; delay++) begin
+        first_transfer(edges, delay, FIRST_CONFIG_WRITE);
+        first_transfer(edges, delay, FIRST_CONFIG_READ);
+      end
+    end_sweep("transfers in the first cycles after a short hresetn pulse");
+  endtask
+
+  // A write command is posted and hresetn falls 0 to 4 ns after its data phase, before the
+  // core can have taken it. The command may be performed or abandoned, so the word is the
+  // old one or the new one afterwards, and COEF_DATA still holds the new one.
+  task automatic abandoned_command(input int edges, input real offset, inout int performed, inout int lost,
+                                   inout int wrong);
+    int           address;
+    logic [249:0] word;
+    logic [249:0] found;
+    logic [31:0]  rdata;
+    logic         error;
+    int           waits;
+    string        what;
+    what = $sformatf("write command with hresetn falling %.2f ns after its data phase, %0d edges low",
+                     offset, edges);
+    sweep_cases++;
+    address = 40 + int'(sweep_random() % 8);
+    word = random_word();
+    hand_poll(COEF_PENDING, 0, 2000, what);
+    hand_put_word(word, what);
+    wait_hclk(int'(sweep_random() % 2));
+
+    hand_transfer(1'b1, COEF_CMD, 32'h100 | 32'(address), rdata, error, waits);
+    if (error)
+      sweep_fail({what, ": ERROR"});
+    @(posedge hclk);
+    #(offset * 1ns);
+    hresetn = 1'b0;
+    repeat (edges)
+      @(posedge hclk);
+    #(hclk_period * 0.1ns);
+    hresetn = 1'b1;
+
+    hand_poll(COEF_PENDING, 0, 2000, what);
+    hand_get_word(found, what);
+    if (found != word)
+      sweep_fail($sformatf("%s: COEF_DATA reads %h after the reset, written %h", what, found, word));
+    hand_read_command(address, found, what);
+    if (found == stored[address])
+      lost++;
+    else if (found == word)
+      performed++;
+    else begin
+      wrong++;
+      sweep_fail($sformatf("%s: word %0d reads %h, expected the old %h or the written %h",
+                           what, address, found, stored[address], word));
+    end
+    stored[address] = found;
+  endtask
+
+  task automatic abandoned_commands();
+    int performed;
+    int lost;
+    int wrong;
+    for (int edges = 1; edges <= 8; edges++) begin
+      performed = 0;
+      lost = 0;
+      wrong = 0;
+      for (int round = 0; round < (edges == 4 ? 4 : 1); round++) begin
+        sweep_state = seed ^ 32'(edges << 16) ^ 32'(round << 8) ^ 32'h0AB0_5EED;
+        for (int step = 0; step <= 16; step++)
+          abandoned_command(edges, 0.01 + 0.25 * real'(step), performed, lost, wrong);
+      end
+      $display("write commands with hresetn low for %0d edges: %0d performed, %0d not performed, %0d wrong words",
+               edges, performed, lost, wrong);
+    end
+    end_sweep("write commands abandoned by hresetn");
+  endtask
+
+  task automatic register_block_resets();
+    bus_run();
+    for (int address = 40; address < 48; address++) begin
+      stored[address] = coefficients[address];
+      bus.write_word(address, coefficients[address]);
+    end
+    bus.write(IRQ_STATUS, 32'h7);
+    bus_run();
+    sweep_state = seed ^ 32'h0C0E_DA7A;
+    coef_data_over_resets();
+    first_transfers();
+    abandoned_commands();
+    bus.wait_ready();
+    bus.status_is(CORE_READY, STATUS_MASK, "after the register-block reset sweeps");
+    bus_run();
   endtask
 
   // Segment 0 uses set 1 and is in the filter while segment 1, on set 3, is received.
@@ -936,7 +1262,7 @@ module ofe_tb;
     hwdata = TILE_DONE;
     while (!seen && cycles < 2000) begin
       @(negedge hclk);
-      #(HCLK_PERIOD * 0.1ns);
+      #(hclk_period * 0.1ns);
       if (!hreadyout || hresp)
         fail("AHB: wait state or ERROR during back-to-back W1C writes");
       if (irq)
