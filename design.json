@@ -81,7 +81,8 @@
    "+test=extremes",
    "+test=coef_tile",
    "+test=registers",
-   "+test=texture"
+   "+test=texture",
+   "+test=busy"
   ]
  },
  "spec": "doc/spec.rst",

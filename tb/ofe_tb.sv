@@ -15,22 +15,35 @@ module ofe_tb;
   // CLOCKS AND RESETS
   real  clk_period = 1.0;   // ns, from +period_ns
   real  hclk_period = 2.5;  // ns
+  logic clocks_running = 1'b1;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
 
+  // A clock that is stopped halts after its next falling edge, and both restart together
+  // as at time 0, so that a run can change the clock periods between tiles.
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
-    forever #(clk_period * 0.5ns) clk = ~clk;
+    forever begin
+      #(clk_period * 0.5ns) clk = ~clk;
+      if (!clk && !clocks_running)
+        wait (clocks_running);
+    end
   end
 
   // hclk is offset from clk, so the edges of the two clocks drift against each other
   // instead of lining up
   initial begin
     #(0.31ns);
-    forever #(hclk_period * 0.5ns) hclk = ~hclk;
+    forever begin
+      #(hclk_period * 0.5ns) hclk = ~hclk;
+      if (!hclk && !clocks_running) begin
+        wait (clocks_running);
+        #(0.31ns);
+      end
+    end
   end
 
   // DEVICE UNDER TEST
@@ -157,6 +170,7 @@ module ofe_tb;
   int          throttle_percent = 60;
   logic        hold_check = 1'b1;
   logic        sink_blocked = 1'b0;
+  int          last_hold = 0;
   logic        armed = 1'b0;
   int          source_position;
   int          source_accepted;
@@ -204,6 +218,7 @@ module ofe_tb;
     .hold_check    (hold_check),
     .stall_percent (stall_percent),
     .blocked       (sink_blocked),
+    .last_hold     (last_hold),
     .seed          (seed),
     .position      (sink_position),
     .failures      (sink_failures)
@@ -294,8 +309,9 @@ module ofe_tb;
   int     sink_previous = 0;
   realtime tile_end [0:63];
 
+  // a jump of the sink after a core reset or between clock pairs is not a beat
   always @(posedge clk) begin
-    if (sink_position != sink_previous && sink_previous < output_total) begin
+    if (sink_position == sink_previous + 1 && sink_previous < output_total) begin
       int segment;
       segment = output_segment(sink_previous);
       if (segment >= 0 && sink_previous == first_output(segment)
@@ -1448,6 +1464,152 @@ module ofe_tb;
     final_checks(1, 3, 0);
   endtask
 
+  // STATUS.BUSY AGAINST THE PORTS
+  // A tile is in the block from the edge that accepts its descriptor to the edge that takes
+  // its last beat. A STATUS read whose address phase comes at least two hclk and three clk
+  // cycles after one of those edges must show the level between them.
+  int      tiles_started = 0;
+  int      tiles_left = 0;
+  realtime start_time = 0;
+  realtime leave_time = 0;
+  realtime offer_time = 0;
+  logic    last_offered = 1'b0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+      tiles_started++;
+      start_time = $realtime;
+    end
+    if (m_axis_tvalid && m_axis_tlast && !last_offered) begin
+      last_offered = 1'b1;
+      offer_time = $realtime - clk_period * 1ns;
+    end
+    if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+      tiles_left++;
+      leave_time = $realtime;
+      last_offered = 1'b0;
+    end
+  end
+
+  logic status_reading = 1'b0;
+  logic status_reader_idle = 1'b1;
+  int   busy_reads = 0;   // reads that must show BUSY at 1
+  int   idle_reads = 0;   // and at 0
+  int   busy_misses = 0;
+  int   busy_tile = 0;    // of the current clock pair
+  logic tile_missed = 1'b0;
+
+  // STATUS is read in every hclk cycle, each address phase in the previous data phase
+  initial begin
+    logic    more;
+    logic    want_busy;
+    logic    want_idle;
+    realtime sampled;
+    realtime latency;
+    forever begin
+      wait (status_reading);
+      status_reader_idle = 1'b0;
+      @(negedge hclk);
+      address_phase(1'b0, STATUS, 1'b1);
+      more = 1'b1;
+      while (more) begin
+        @(posedge hclk);
+        sampled = $realtime;
+        latency = (2.0 * hclk_period + 3.0 * clk_period) * 1ns;
+        want_busy = tiles_started > tiles_left && sampled - start_time >= latency;
+        want_idle = tiles_started == tiles_left && sampled - leave_time >= latency;
+        @(negedge hclk);
+        more = status_reading;
+        if (more)
+          address_phase(1'b0, STATUS, 1'b1);
+        else
+          idle_address();
+        #(hclk_period * 0.1ns);
+        transfers++;
+        if (!hreadyout || hresp)
+          fail($sformatf("STATUS read: hreadyout %b hresp %b, expected OKAY at once", hreadyout, hresp));
+        if (want_busy) begin
+          busy_reads++;
+          if ((hrdata & BUSY) == 0) begin
+            busy_misses++;
+            tile_missed = 1'b1;
+            if (last_offered)
+              sweep_fail($sformatf("clk %.1f ns, hclk %.1f ns, tile %0d: STATUS %h, BUSY 0 in a read at %0t, while the last beat offered at %0t waits",
+                                   clk_period, hclk_period, busy_tile, hrdata, sampled, offer_time));
+            else
+              sweep_fail($sformatf("clk %.1f ns, hclk %.1f ns, tile %0d: STATUS %h, BUSY 0 in a read at %0t, %0t after the descriptor",
+                                   clk_period, hclk_period, busy_tile, hrdata, sampled, sampled - start_time));
+          end
+        end
+        if (want_idle) begin
+          idle_reads++;
+          if ((hrdata & BUSY) != 0)
+            sweep_fail($sformatf("clk %.1f ns, hclk %.1f ns: STATUS %h, BUSY 1 in a read at %0t, with no tile in the block since %0t",
+                                 clk_period, hclk_period, hrdata, sampled, leave_time));
+        end
+      end
+      status_reader_idle = 1'b1;
+    end
+  end
+
+  // both clocks stop after a falling edge and restart with new periods
+  task automatic set_clocks(input real clk_ns, input real hclk_ns);
+    clocks_running = 1'b0;
+    #((clk_period + hclk_period + 1.0) * 1ns);
+    clk_period = clk_ns;
+    hclk_period = hclk_ns;
+    clocks_running = 1'b1;
+  endtask
+
+  // Tiles of up to 8 x 4 pass one at a time with every beat taken at once, so the output
+  // FIFO is empty when a tile's last pixel enters it, and the sink holds that last beat
+  // for 30 hclk cycles. The run repeats the tiles at three pairs of clock periods and ends
+  // at the functional pair, which has the whole vector set.
+  task automatic busy();
+    real clk_ns [3] = '{5.0, 10.0, 1.0};
+    real hclk_ns [3] = '{2.5, 10.0, 2.5};
+    int  tiles [3] = '{4, 4, 12};
+    int  tiles_missed;
+    int  busy_before;
+    int  idle_before;
+    plain_setup();
+    for (int pair = 0; pair < 3; pair++) begin
+      set_clocks(clk_ns[pair], hclk_ns[pair]);
+      if (pair > 0) begin
+        release_count = 0;
+        jump(0);
+      end
+      last_hold = int'($ceil(30.0 * hclk_period / clk_period));
+      tiles_missed = 0;
+      busy_before = busy_reads;
+      idle_before = idle_reads;
+      busy_misses = 0;
+      status_reading = 1'b1;
+      wait_hclk(8);
+      for (int segment = 0; segment < tiles[pair]; segment++) begin
+        sweep_cases++;
+        busy_tile = segment;
+        tile_missed = 1'b0;
+        release_count = segment + 1;
+        wait_outputs(segment, output_count(segment));
+        wait_hclk(int'($ceil(3.0 * clk_period / hclk_period)) + 6);
+        if (leave_time - offer_time < 29.0 * hclk_period * 1ns)
+          fail($sformatf("tile %0d: the last beat waited only %0t", segment, leave_time - offer_time));
+        if (tile_missed)
+          tiles_missed++;
+      end
+      status_reading = 1'b0;
+      while (!status_reader_idle)
+        @(negedge hclk);
+      $display("BUSY at clk %.1f ns, hclk %.1f ns: %0d tiles, %0d reads due at 1 (%0d read 0, in %0d tiles), %0d due at 0",
+               clk_period, hclk_period, tiles[pair], busy_reads - busy_before, busy_misses, tiles_missed,
+               idle_reads - idle_before);
+    end
+    last_hold = 0;
+    end_sweep("STATUS.BUSY until the last beat has left");
+    final_checks(0, tiles[0] + tiles[1] + tiles[2], TILE_DONE | COEF_DONE);
+  endtask
+
   // MAIN
   int selected = 0;
 
@@ -1492,6 +1654,7 @@ module ofe_tb;
       "texture":    selected = 6;
       "coef_tile":  selected = 7;
       "registers":  selected = 8;
+      "busy":       selected = 9;
       default: begin
         fail({"unknown test ", test_name});
         stop_run();
@@ -1544,6 +1707,14 @@ module ofe_tb;
     @(negedge hclk);
     if (selected == 8) begin
       registers();
+      stop_run();
+    end
+  end
+
+  initial begin
+    @(negedge hclk);
+    if (selected == 9) begin
+      busy();
       stop_run();
     end
   end

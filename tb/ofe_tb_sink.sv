@@ -11,6 +11,7 @@ module ofe_tb_sink (
   input  logic        hold_check,     // tvalid and the beat must hold until taken
   input  int          stall_percent,  // random tready low
   input  logic        blocked,        // tready held low
+  input  int          last_hold,      // clk cycles of tready low when a tlast beat is offered
   input  logic [31:0] seed,
   output int          position,       // next expected beat
   output int          failures
@@ -74,6 +75,8 @@ module ofe_tb_sink (
   // CHECKER
   int          jump_seen = 0;
   logic        waiting = 1'b0;     // a beat was offered and not taken
+  int          last_wait = 0;
+  logic        last_held = 1'b0;   // the offered tlast beat has had its hold
   logic [65:0] offered = '0;
 
   initial begin
@@ -94,6 +97,8 @@ module ofe_tb_sink (
       jump_seen = jump_count;
       position = meta[10 + 8 * jump_segment];
       waiting = 1'b0;
+      last_wait = 0;
+      last_held = 1'b0;
     end
 
     if (waiting && hold_check && !(tvalid && {tuser, tlast, tdata} == offered)) begin
@@ -102,7 +107,13 @@ module ofe_tb_sink (
                test_name, position, offered, tvalid, {tuser, tlast, tdata});
     end
 
-    tready = armed && !blocked && ready_now();
+    if (last_hold > 0 && tvalid && tlast && !last_held) begin
+      last_wait = last_hold;
+      last_held = 1'b1;
+    end
+    tready = armed && !blocked && last_wait == 0 && ready_now();
+    if (last_wait > 0)
+      last_wait--;
 
     if (tvalid && tready) begin
       if (position >= total) begin
@@ -117,6 +128,7 @@ module ofe_tb_sink (
                  tuser, tlast, tdata);
       end
       position++;
+      last_held = 1'b0;
     end
 
     waiting = armed && tvalid && !tready;

@@ -439,6 +439,11 @@ def run_registers(rng, sets):
     return segments, {}
 
 
+def run_busy(rng, sets):
+    sizes = [(8, 4), (1, 1)] + [(rng.randint(1, 8), rng.randint(1, 4)) for _ in range(10)]
+    return [good(random_tile(rng, width, height), flags=HOLD) for width, height in sizes], {}
+
+
 def texture_sets(rng):
     """Set 0 is the default, set 1 keeps its signs at full scale, sets 2 and 3 are random.
 
@@ -570,6 +575,7 @@ RUNS = {
     "coef_tile": (run_coef_tile, 108),
     "registers": (run_registers, 109),
     "texture": (run_texture, 110),
+    "busy": (run_busy, 111),
 }
 
 
