@@ -3,6 +3,7 @@
  "files": [
   "rtl/ofe_array.sv",
   "rtl/ofe_booth_encoder.sv",
+  "rtl/ofe_bus_fence.sv",
   "rtl/ofe_carry_save.sv",
   "rtl/ofe_clock_gate.sv",
   "rtl/ofe_coef_bridge.sv",

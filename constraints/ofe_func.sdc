@@ -22,8 +22,8 @@ set_timing_derate -late -cell_delay 1.15 $sram_cells
 if {![info exists ::env(OFE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # In the flow both stay free for hold repair of the shift paths. Their setup is not a 1 GHz path: they are
-  # static in this mode, and the shift mode's own constraints time them at 100 MHz.
+  # In the flow both stay free for hold repair of the shift paths. Their setup is not a 1 GHz path: both are
+  # static in this mode. The shift mode times scan_en at 100 MHz, and test_mode is static in every mode.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 

@@ -17,8 +17,9 @@ set_timing_derate -early -cell_delay 0.85 $sram_cells
 set_timing_derate -late -cell_delay 1.15 $sram_cells
 
 # TEST MODE
-# Shifting holds scan_en and test_mode high.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test_mode is static and held high. scan_en stays free, so that its tree to the scan flops and the clock
+# gates' test enables is timed from the input delay below, for the change from shift to capture and back.
+set_case_analysis 1 [get_ports test_mode]
 
 # LIMITS
 set_max_transition 70 [current_design]

@@ -430,7 +430,8 @@ Every minimum delay is 0. The budgets also assume:
 * 10 fF of load on each output;
 * 30 ps of setup and 8 ps of hold uncertainty, and 5% of on-chip variation on every
   cell and net delay (15% on the SRAMs, whose views are typical only);
-* ``scan_en`` and ``test_mode`` held at 0 in ``func`` and at 1 in ``shift``.
+* ``scan_en`` and ``test_mode`` held at 0 in ``func``, and ``test_mode`` held at 1 in
+  ``shift``, where ``scan_en`` is timed from its input budget.
 
 Software
 --------

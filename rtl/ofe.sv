@@ -57,25 +57,28 @@ module ofe #(
 
   logic core_reset;
   logic bus_reset;
+  logic bus_reset_pending;
   logic hresetn_core;
-  logic bus_down;                            // the register block is in reset, seen on clk
+  logic bus_down;                            // hresetn is low, seen on clk
 
   ofe_reset_sync u_core_reset_sync (
     .clk          (clk),
     .reset_n_async(rst_n),
     .test_mode    (test_mode),
-    .reset        (core_reset)
+    .reset        (core_reset),
+    .reset_pending()
   );
 
   ofe_reset_sync u_bus_reset_sync (
     .clk          (hclk),
     .reset_n_async(hresetn),
     .test_mode    (test_mode),
-    .reset        (bus_reset)
+    .reset        (bus_reset),
+    .reset_pending(bus_reset_pending)
   );
 
-  // The pin is taken directly, ahead of the register block's own synchronized reset, so
-  // that the core stops taking bundles and commands before their held data is cleared.
+  // The pin is taken directly, so that the core raises its fence on the bridges and stops
+  // taking bundles and commands as early as it can see the register block's reset.
   ofe_sync u_bus_down_sync (
     .clk (clk),
     .d   (hresetn),
@@ -109,6 +112,7 @@ module ofe #(
   ofe_registers u_registers (
     .hclk             (hclk),
     .reset            (bus_reset),
+    .reset_pending    (bus_reset_pending),
     .hresetn          (hresetn),
     .test_mode        (test_mode),
     .hsel             (hsel),
@@ -164,10 +168,12 @@ module ofe #(
   logic [1:0]   back_set;
   logic         tile_complete;
   logic         tile_dropped;
+  logic         output_holding;
 
   ofe_config_bridge u_config_bridge (
     .hclk             (hclk),
     .bus_reset        (bus_reset),
+    .bus_reset_pending(bus_reset_pending),
     .apply            (apply),
     .applied_threshold(applied_threshold),
     .applied_coef_set (applied_coef_set),
@@ -184,6 +190,7 @@ module ofe #(
   ofe_coef_bridge u_coef_bridge (
     .hclk                  (hclk),
     .bus_reset             (bus_reset),
+    .bus_reset_pending     (bus_reset_pending),
     .post                  (coef_post),
     .address               (coef_post_address),
     .write                 (coef_post_write),
@@ -215,7 +222,7 @@ module ofe #(
     .filter_set      (filter_set),
     .back_set_valid  (back_set_valid),
     .back_set        (back_set),
-    .output_valid    (m_axis_tvalid),
+    .output_holding  (output_holding),
     .tile_complete   (tile_complete),
     .tile_dropped    (tile_dropped),
     .hclk            (hclk),
@@ -492,7 +499,8 @@ module ofe #(
     .m_axis_tready(m_axis_tready),
     .m_axis_tlast (m_axis_tlast),
     .m_axis_tuser (m_axis_tuser),
-    .credit_return(credit_return)
+    .credit_return(credit_return),
+    .holding      (output_holding)
   );
 
   // LATER-FRAME BANKS

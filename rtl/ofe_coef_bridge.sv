@@ -2,6 +2,7 @@
 module ofe_coef_bridge (
   input  logic         hclk,
   input  logic         bus_reset,
+  input  logic         bus_reset_pending,
   input  logic         post,
   input  logic [5:0]   address,
   input  logic         write,
@@ -39,21 +40,30 @@ module ofe_coef_bridge (
   logic bus_reset_q;
   logic waiting;
   logic releasing;
+  logic abandoned;
+  logic notice;
+  logic quiet;
+  logic fenced;
+  logic fence;
 
   always_ff @(posedge hclk) begin
     bus_reset_q <= bus_reset;
   end
 
   // A posted command waits for the core side to be idle, because after a reset of the
-  // register block the core may still be finishing an older command.
+  // register block the core may still be finishing an older command. A command whose request
+  // falls by notice is posted again, unless the register block's own reset follows and drops it.
   always_ff @(posedge hclk) begin
     if (bus_reset_q) begin
       waiting <= 1'b0;
       request <= 1'b0;
       releasing <= 1'b0;
+    end else if (notice) begin
+      waiting <= waiting || request || post;
+      request <= 1'b0;
     end else if (post) begin
       waiting <= 1'b1;
-    end else if (waiting && core_state_sync == CORE_IDLE) begin
+    end else if (waiting && quiet && core_state_sync == CORE_IDLE) begin
       waiting <= 1'b0;
       request <= 1'b1;
     end else if (request && core_state_sync == CORE_ACKNOWLEDGE) begin
@@ -64,7 +74,13 @@ module ofe_coef_bridge (
     end
   end
 
-  assign pending = waiting || request || releasing;
+  // The held data of a request that fell by notice may still be taken until the core's fence
+  // is seen, so COEF_PENDING keeps software from changing it until then.
+  always_ff @(posedge hclk) begin
+    abandoned <= (notice && request) || (abandoned && !fenced);
+  end
+
+  assign pending = waiting || request || releasing || abandoned;
   assign read_load = request && core_state_sync == CORE_ACKNOWLEDGE && !write;
   assign done = releasing && core_state_sync == CORE_IDLE;
 
@@ -92,7 +108,19 @@ module ofe_coef_bridge (
     .q   (request_sync)
   );
 
-  assign capture = core_state == CORE_IDLE && request_sync && !bus_down;
+  ofe_bus_fence u_fence (
+    .hclk         (hclk),
+    .bus_resetting(bus_reset_pending || bus_reset_q),
+    .notice       (notice),
+    .quiet        (quiet),
+    .fenced       (fenced),
+    .clk          (clk),
+    .bus_down     (bus_down),
+    .request_sync (request_sync),
+    .fence        (fence)
+  );
+
+  assign capture = core_state == CORE_IDLE && request_sync && !fence;
 
   // A core reset returns to idle with the request still high, so the command is performed
   // again once the core is out of reset.

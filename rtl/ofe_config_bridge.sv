@@ -2,6 +2,7 @@
 module ofe_config_bridge (
   input  logic        hclk,
   input  logic        bus_reset,
+  input  logic        bus_reset_pending,
   input  logic        apply,
   input  logic [15:0] applied_threshold,
   input  logic [1:0]  applied_coef_set,
@@ -29,6 +30,9 @@ module ofe_config_bridge (
   logic apply_wanted;
   logic carrying_apply;
   logic start;
+  logic notice;
+  logic quiet;
+  logic fence;
 
   always_ff @(posedge hclk) begin
     bus_reset_q <= bus_reset;
@@ -36,7 +40,7 @@ module ofe_config_bridge (
 
   // A bundle goes out for an APPLY, after the register block's own reset, and whenever the
   // core has lost its copy (CORE_READY low), which covers a core reset of any length.
-  assign start = !request && !releasing && !acknowledge_sync &&
+  assign start = quiet && !request && !releasing && !acknowledge_sync &&
                  (apply_wanted || resend || !core_ready);
 
   always_ff @(posedge hclk) begin
@@ -48,7 +52,14 @@ module ofe_config_bridge (
       carrying_apply <= 1'b0;
     end else begin
       apply_wanted <= apply || (apply_wanted && !start);
-      if (start) begin
+      if (notice) begin
+        request <= 1'b0;
+        resend <= resend || request;
+        if (carrying_apply) begin
+          apply_wanted <= 1'b1;
+          carrying_apply <= 1'b0;
+        end
+      end else if (start) begin
         request <= 1'b1;
         resend <= 1'b0;
         carrying_apply <= apply_wanted;
@@ -62,8 +73,8 @@ module ofe_config_bridge (
     end
   end
 
-  // The bundle changes only while both handshake lines are low, so the core never
-  // samples it in motion.
+  // The bundle changes only while both handshake lines are low and no reset handshake is open,
+  // so the core never samples it in motion.
   always_ff @(posedge hclk) begin
     if (start) begin
       bundle <= {applied_coef_set, applied_threshold};
@@ -90,6 +101,18 @@ module ofe_config_bridge (
   logic request_sync;
   logic load;
 
+  ofe_bus_fence u_fence (
+    .hclk         (hclk),
+    .bus_resetting(bus_reset_pending || bus_reset_q),
+    .notice       (notice),
+    .quiet        (quiet),
+    .fenced       (),
+    .clk          (clk),
+    .bus_down     (bus_down),
+    .request_sync (request_sync),
+    .fence        (fence)
+  );
+
   always_ff @(posedge clk) begin
     core_reset_q <= core_reset;
   end
@@ -100,9 +123,7 @@ module ofe_config_bridge (
     .q   (request_sync)
   );
 
-  // No bundle is taken while the register block is seen in reset, so a request that falls
-  // with that reset cannot be caught late.
-  assign load = request_sync && !acknowledge && !bus_down;
+  assign load = request_sync && !acknowledge && !fence;
 
   always_ff @(posedge clk) begin
     if (core_reset_q) begin

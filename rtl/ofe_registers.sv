@@ -2,6 +2,7 @@
 module ofe_registers (
   input  logic         hclk,
   input  logic         reset,
+  input  logic         reset_pending,
   input  logic         hresetn,
   input  logic         test_mode,
 
@@ -60,10 +61,15 @@ module ofe_registers (
   localparam logic [1:0] ERROR_END = 2'd2;
 
   logic reset_q;
+  logic blocked;
 
   always_ff @(posedge hclk) begin
     reset_q <= reset;
   end
+
+  // Transfers wait from the first edge that sees the pin low until the registers have taken their
+  // reset values, however short the pulse.
+  assign blocked = reset_pending || reset_q;
 
   // ADDRESS PHASE
 
@@ -110,14 +116,14 @@ module ofe_registers (
   assign select_coef_cmd = phase_index == INDEX_COEF_CMD;
   assign select_coef_data = phase_index[9:3] == 7'd1;
 
-  assign early_error = phase_valid && !reset_q && response_state == RESPOND &&
+  assign early_error = phase_valid && !blocked && response_state == RESPOND &&
                        (!phase_size_ok ||
                         (phase_write && coef_pending && (select_coef_cmd || select_coef_data)));
 
   // CONTROL and COEF_CMD can only be judged with the written data, which arrives in this
   // cycle. To keep hwdata out of the response path they take one wait state, and only
   // when the outcome can be an ERROR.
-  assign need_data = phase_valid && !reset_q && response_state == RESPOND && phase_size_ok &&
+  assign need_data = phase_valid && !blocked && response_state == RESPOND && phase_size_ok &&
                      phase_write &&
                      ((select_control && apply_pending) ||
                       (select_coef_cmd && !coef_pending && sets_in_use != 4'd0));
@@ -126,7 +132,7 @@ module ofe_registers (
                       ((select_control && late_data[0] && apply_pending) ||
                        (select_coef_cmd && late_data[8] && sets_in_use[late_data[5:4]]));
 
-  assign perform_now = phase_valid && !reset_q && response_state == RESPOND && !early_error &&
+  assign perform_now = phase_valid && !blocked && response_state == RESPOND && !early_error &&
                        !need_data;
   assign perform_late = response_state == DECIDE && !late_error;
 
@@ -232,7 +238,8 @@ module ofe_registers (
   // COEFFICIENT COMMAND
 
   // COEF_DATA and the command fields are the data that the coefficient crossing holds, so
-  // they change only while no command is pending (writes get an ERROR otherwise).
+  // they change only while no command is pending (writes get an ERROR otherwise) and no reset
+  // clears them.
   always_ff @(posedge hclk) begin
     if (coef_post) begin
       coef_address <= write_value[5:0];
@@ -248,9 +255,7 @@ module ofe_registers (
     localparam logic [31:0] MASK = word == 7 ? 32'h03FF_FFFF : 32'hFFFF_FFFF;
 
     always_ff @(posedge hclk) begin
-      if (reset_q) begin
-        coef_words[word] <= 32'd0;
-      end else if (coef_read_load) begin
+      if (coef_read_load) begin
         coef_words[word] <= read_words[32*word +: 32];
       end else if (write_strobe && select_coef_data && phase_index[2:0] == 3'(word)) begin
         coef_words[word] <= write_value & MASK;

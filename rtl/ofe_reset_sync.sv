@@ -3,7 +3,8 @@ module ofe_reset_sync (
   input  logic clk,
   input  logic reset_n_async,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_pending              // a low pin has been seen and the output has not yet fallen
 );
 
   logic stage1;
@@ -23,5 +24,6 @@ module ofe_reset_sync (
 
   // The gate follows the register so that scan data shifted into it never resets the core.
   assign reset = reset_register & ~test_mode;
+  assign reset_pending = (~stage2 | reset_register) & ~test_mode;
 
 endmodule

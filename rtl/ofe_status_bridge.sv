@@ -11,7 +11,7 @@ module ofe_status_bridge (
   input  logic [1:0] filter_set,
   input  logic       back_set_valid,
   input  logic [1:0] back_set,
-  input  logic       output_valid,
+  input  logic       output_holding,
   input  logic       tile_complete,
   input  logic       tile_dropped,
 
@@ -47,10 +47,45 @@ module ofe_status_bridge (
     end
   end
 
+  // ACTIVE FIELD
+  // ACTIVE_VALID and ACTIVE_SET cross as one field, so its bits change in steps at least two clk
+  // cycles apart, more than the 1 ns bound on the crossing's skew. The set changes only while the
+  // shown valid bit is 0, and that bit rises only on a settled set, so an hclk sample with the valid
+  // bit at 1 always holds a set that the back end had. The hclk side shows the set only with it.
+  logic       shown_valid;
+  logic [1:0] shown_set;
+  logic       settled;                       // the field did not change on the last edge
+
+  always_ff @(posedge clk) begin
+    if (core_reset_q) begin
+      shown_valid <= 1'b0;
+      if (shown_valid) begin
+        settled <= 1'b0;
+      end else if (settled) begin
+        shown_set <= 2'd0;                   // so that a simulation starts from a known set
+        settled <= shown_set == 2'd0;
+      end else begin
+        settled <= 1'b1;
+      end
+    end else if (shown_valid && !(back_set_valid && back_set == shown_set)) begin
+      shown_valid <= 1'b0;
+      settled <= 1'b0;
+    end else if (!shown_valid && back_set_valid && settled) begin
+      if (back_set != shown_set) begin
+        shown_set <= back_set;
+      end else begin
+        shown_valid <= 1'b1;
+      end
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
   // Levels are registered here so that each synchronizer samples a flip-flop.
   always_ff @(posedge clk) begin
-    levels <= {core_sets, back_set_valid, back_set_valid ? back_set : 2'd0,
-               rx_set_valid || warp_set_valid || back_set_valid || output_valid};
+    levels <= {core_sets, shown_valid, shown_set,
+               rx_set_valid || warp_set_valid || back_set_valid || output_holding};
   end
 
   // The event counters are cleared only while both sides are in reset. A reset of one
@@ -94,7 +129,9 @@ module ofe_status_bridge (
     .q   (levels_sync)
   );
 
-  assign {sets_in_use, active_valid, active_set, busy} = levels_sync;
+  assign {sets_in_use, active_valid} = levels_sync[7:3];
+  assign active_set = active_valid ? levels_sync[2:1] : 2'd0;
+  assign busy = levels_sync[0];
 
   // Drops can come on consecutive clk cycles, faster than hclk samples, so they cross
   // as a Gray count rather than a toggle.

@@ -14,7 +14,8 @@ module ofe_stream_out (
   input  logic        m_axis_tready,
   output logic        m_axis_tlast,
   output logic        m_axis_tuser,
-  output logic        credit_return
+  output logic        credit_return,
+  output logic        holding                 // a beat is in the queue or in a slot
 );
 
   localparam int DEPTH = 16;
@@ -111,6 +112,7 @@ module ofe_stream_out (
   // tvalid is masked with the incoming reset as well as reset_q, so that it falls
   // on the edge where the synchronized reset arrives.
   assign m_axis_tvalid = output_valid && !reset && !reset_q;
+  assign holding = ((count != 5'd0) || (slot_valid != 2'b00)) && !reset && !reset_q;
   assign m_axis_tdata = {3'd0, slot[head_slot][57:53], 3'd0, slot[head_slot][52:0]};
   assign m_axis_tuser = slot[head_slot][58];
   assign m_axis_tlast = slot[head_slot][59];

@@ -79,30 +79,30 @@ reason = "bus reset pin: the same chain on hclk"
 scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_bus_down_sync.stage1"]
-reason = "the bus reset seen on clk, so that the core stops taking bundles and commands before the register block clears their held data"
+reason = "hresetn seen on clk: the core raises its fence on both bridges as soon as it sees the pin low, and takes no bundle or command until the register block's reset is over, the request's fall has been seen and the reset handshake has ended"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_registers.phase_valid", "u_registers.response_state"]
-reason = "the AHB address-phase flops take the bus reset pin as a synchronous clear, so that a transfer in the first hclk cycle after reset is caught and held until the block is out of reset; AHB releases HRESETn synchronously to HCLK, and its assertion only clears them"
+reason = "the AHB address-phase flops take the bus reset pin as a synchronous clear, so that a transfer in the first hclk cycle after reset is caught and held, for a pulse of any length, until the block is out of reset; AHB releases HRESETn synchronously to HCLK, and its assertion only clears them"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_bridge.request", "u_config_bridge.acknowledge", "u_config_bridge.config_valid", "u_coef_bridge.request", "u_coef_bridge.core_state", "u_status_bridge.levels", "u_status_bridge.done_toggle", "u_status_bridge.dropped_gray"]
-reason = "handshake levels of the configuration and coefficient bridges, the coefficient port's two-bit state (one bit changes at a time), the status levels, the tile-done toggle and the Gray count of dropped tiles; each leaves a flop of its own domain into a two-flop synchronizer"
+from = ["u_config_bridge.request", "u_config_bridge.acknowledge", "u_config_bridge.config_valid", "u_coef_bridge.request", "u_coef_bridge.core_state", "u_config_bridge.u_fence.notice", "u_config_bridge.u_fence.ask", "u_config_bridge.u_fence.acknowledge", "u_coef_bridge.u_fence.notice", "u_coef_bridge.u_fence.ask", "u_coef_bridge.u_fence.acknowledge", "u_status_bridge.levels", "u_status_bridge.done_toggle", "u_status_bridge.dropped_gray"]
+reason = "handshake levels of the configuration and coefficient bridges and of their reset fences, the coefficient port's two-bit state (one bit changes at a time), the status levels, the tile-done toggle and the Gray count of dropped tiles; each leaves a flop of its own domain into a two-flop synchronizer; the status levels are single bits except ACTIVE_VALID with ACTIVE_SET, whose bits change at least two clk cycles apart (more than the 1 ns bound on the crossing), the set only while the valid bit is 0, so that a sample with the valid bit at 1 holds a set that the back end had"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_bridge.bundle"]
 to = ["u_config_bridge.config_threshold", "u_config_bridge.config_coef_set"]
-reason = "the configuration bundle is held from the request until its acknowledge returns, and clk loads it on the synchronized request"
+reason = "the configuration bundle changes only while its handshake and the reset fence are idle, so it is held from the request until the acknowledge returns or the core's fence is up; clk loads it on the synchronized request and never while fenced"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.coef_write", "u_registers.coef_words", "u_registers.coef_address"]
 to = ["u_coef_bridge.coef_command_write", "u_coef_bridge.coef_command_data", "u_coef_bridge.coef_command_address"]
-reason = "a coefficient command is held while its request is up, and clk loads it on the synchronized request"
+reason = "a coefficient command's address, data and write flag are held from the post until the core acknowledges it or, for a request that a register-block reset drops, until the core's fence is seen (COEF_PENDING stays 1 and no reset clears them); clk loads them on the synchronized request and never while fenced"
 
 [[crossing]]
 scheme = "qualified"
