@@ -309,8 +309,8 @@ Clocks and resets
 
 * ``clk`` is the 1.0 GHz core clock and ``hclk`` the 400 MHz AHB-Lite clock. They
   are asynchronous to each other inside the block, so either may come from any
-  source. Both ports expect a BUFx4-class driver, and both clocks run at 100 MHz in
-  scan shift.
+  source. ``hclk``'s period must be at most six ``clk`` periods. Both ports expect
+  a BUFx4-class driver, and both clocks run at 100 MHz in scan shift.
 * ``rst_n`` may be asserted and released asynchronously. The block synchronizes
   both edges, so the core is in reset 3 to 5 ``clk`` edges after ``rst_n`` falls.
   The stream sink must be reset with the core: a core reset withdraws
@@ -319,8 +319,9 @@ Clocks and resets
 * ``hresetn`` must be released synchronously to ``hclk``, as AHB requires, and the
   AHB masters must drive IDLE while it is low. A transfer in the first cycle after
   the release is held, not lost.
-* After either reset the core waits for the configuration bundle from the register
-  block, so ``s_axis_tready`` stays 0 while ``hresetn`` is held low.
+* After a core reset the core waits for the configuration bundle from the register
+  block. A register-block reset alone does not stop the core, which keeps the
+  bundle it holds until the default bundle arrives.
 * Both resets are bounded to 1 ns from the port to their synchronizers and carry no
   hold check.
 

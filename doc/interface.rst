@@ -208,7 +208,9 @@ that the stream input waits:
   accepted whole;
 * at the first flow beat until the back end has finished the last tile accepted
   whole (its last pixel has been written into the output FIFO);
-* at the first region beat for the same event.
+* at the first region beat for the same event;
+* for up to two cycles after the beat in a tile's last region position, while that
+  beat is checked.
 
 A dropped tile reaches neither the warp nor the back end, and its set leaves
 ``SETS_IN_USE`` when it is dropped.
@@ -250,15 +252,16 @@ Registers
 
 The register block is an AHB-Lite slave with 32-bit registers at word addresses
 (``haddr[1:0]`` is ignored). Only 32-bit transfers (``hsize`` = 2) are supported.
-A transfer is answered with zero wait states, except a write to ``CONTROL``
-while ``APPLY_PENDING`` is 1 and a write to ``COEF_CMD`` while any bit of
-``SETS_IN_USE`` is 1. Those have one wait state, because their outcome depends on
-the written data, which arrives too late in the data phase to decide the response
-in the same cycle. An ERROR
-response takes the usual two cycles. A transfer with ``hsize`` other than 2 gets an
-ERROR response and changes nothing. A read of an unmapped address, of ``CONTROL``
-or of ``COEF_CMD`` returns 0, and a write to an unmapped address or to ``ID``,
-``STATUS`` or ``TILE_COUNT`` is ignored, all with OKAY.
+A transfer is answered with zero wait states, except a write of ``hsize`` 2 to
+``CONTROL`` while ``APPLY_PENDING`` is 1, and one to ``COEF_CMD`` while
+``COEF_PENDING`` is 0 and any bit of ``SETS_IN_USE`` is 1. Those have one wait
+state, because their outcome depends on the written data, which arrives too late in
+the data phase to decide the response in the same cycle. The outcome is decided on
+``APPLY_PENDING`` and ``SETS_IN_USE`` as they stand at the end of the wait state.
+An ERROR response takes the usual two cycles. A transfer with ``hsize`` other than
+2 gets an ERROR response and changes nothing. A read of an unmapped address, of
+``CONTROL`` or of ``COEF_CMD`` returns 0, and a write to an unmapped address or to
+``ID``, ``STATUS`` or ``TILE_COUNT`` is ignored, all with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +312,14 @@ or of ``COEF_CMD`` returns 0, and a write to an unmapped address or to ``ID``,
      - RW
      - none
      - coefficient word bits ``32n + 31 : 32n``; ``COEF_DATA7`` holds bits 249:224
-       in its bits 25:0, and bits 31:26 read 0
+       in its bits 25:0
    * - 0x040
      - ``COEF_CMD``
      - WO
      -
      - 5:0 ``ADDRESS``, 8 ``WRITE`` (1 write, 0 read); writing posts a command
+
+Bits outside the listed fields read 0 and are ignored on write.
 
 ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1.
 ``TILE_DONE`` is set and the completed count advances when a tile's last pixel is
@@ -328,13 +333,17 @@ STATUS fields:
   received since. The register block sends the bundle whenever this is 0.
 * ``APPLY_PENDING``: a bundle is on its way to the core.
 * ``COEF_PENDING``: a coefficient command is posted and not finished.
-* ``BUSY``: a tile is in reception, in the warp or in the back end, or the output
-  FIFO holds a beat.
+* ``BUSY``: a tile is in reception (from its descriptor to its last beat or its
+  drop), in the warp or in the back end, or the output FIFO holds a beat.
 * ``ACTIVE_SET``, ``ACTIVE_VALID``: the coefficient set of the tile in the back end.
 * ``SETS_IN_USE``: bit ``s`` is 1 while a tile that uses set ``s`` is between its
   descriptor and leaving the filter.
 
-These are synchronized levels, two to three ``hclk`` cycles behind the core.
+``CORE_READY``, ``BUSY``, ``ACTIVE_SET``, ``ACTIVE_VALID`` and ``SETS_IN_USE`` are
+synchronized levels. A change of what one of them shows, in the core or at the
+ports, is seen by every read whose address phase comes 2 ``hclk`` and 3 ``clk``
+cycles or more after it (5 ``clk`` cycles for ``ACTIVE_SET`` and ``ACTIVE_VALID``),
+and by no read whose address phase comes before it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -403,6 +412,8 @@ Resets
        discards to the next ``tuser`` after the reset. ``s_axis_tready`` and
        ``m_axis_tvalid`` fall within 3 to 5 ``clk`` edges after ``rst_n`` falls and stay 0
        until the reset has been released and the configuration bundle has arrived.
+       Beats taken before ``s_axis_tready`` falls belong to a tile that the reset
+       discards, and a drop that they cause may or may not be counted.
        The coefficient memory keeps its contents: no write is performed while the
        core is in reset, and a posted command stays pending and is performed after
        the core leaves reset. A beat offered on ``m_axis`` is withdrawn without a
@@ -413,11 +424,14 @@ Resets
    * - ``hresetn`` low (register-block reset)
      - All registers but ``COEF_DATA0`` to ``COEF_DATA7`` return to their reset
        values and ``irq`` falls. The core
-       finishes the tiles it holds with the configuration it shadowed. Events of
-       those tiles that finish while ``hresetn`` is low are not counted. Once
-       ``hresetn`` is high again, the register block sends the default configuration
-       bundle to the core, which uses it from the next descriptor. A coefficient
-       command that was posted before the reset may or may not have been performed.
+       finishes the tiles it holds with the configuration it shadowed. Events
+       (tiles completed or dropped) from ``hresetn`` falling until the register
+       block is out of reset are not counted, except that those of the last 2
+       ``hclk`` and 3 ``clk`` cycles before it may be. Once ``hresetn`` is high
+       again, the register block sends the default configuration bundle to the
+       core, which uses it from the first descriptor accepted after it arrives. A
+       coefficient command that was posted before the reset may or may not have
+       been performed.
    * - both
      - As both rows, after which the core waits for the default bundle.
 
