@@ -342,7 +342,7 @@ STATUS fields:
 ``CORE_READY``, ``BUSY``, ``ACTIVE_SET``, ``ACTIVE_VALID`` and ``SETS_IN_USE`` are
 synchronized levels. A change of what one of them shows, in the core or at the
 ports, is seen by every read whose address phase comes 2 ``hclk`` and 3 ``clk``
-cycles or more after it (5 ``clk`` cycles for ``ACTIVE_SET`` and ``ACTIVE_VALID``),
+cycles or more after it (7 ``clk`` cycles for ``ACTIVE_SET`` and ``ACTIVE_VALID``),
 and by no read whose address phase comes before it.
 
 Configuration
@@ -431,7 +431,8 @@ Resets
        again, the register block sends the default configuration bundle to the
        core, which uses it from the first descriptor accepted after it arrives. A
        coefficient command that was posted before the reset may or may not have
-       been performed.
+       been performed. If its request was up, ``COEF_PENDING`` can stay 1 for a few
+       cycles after the reset, until the core is seen to take no more commands.
    * - both
      - As both rows, after which the core waits for the default bundle.
 
