@@ -29,9 +29,10 @@ Runs
        the applied configuration survives; a descriptor waits across the release;
        ports closed from the 4th edge after ``rst_n`` falls
    * - ``bus_reset``
-     - ``hresetn`` alone in a write's data phase; registers return to defaults; the
-       core finishes with its shadowed bundle; a transfer in the first cycle after
-       the release is held and performed; both resets together
+     - ``hresetn`` alone in a write's data phase; registers return to defaults while
+       ``COEF_DATA`` keeps its word; the core finishes with its shadowed bundle; a
+       transfer in the first cycle after the release is held and performed; both
+       resets together; then the three register-block reset sweeps below
    * - ``malformed``
      - early ``tlast`` (descriptor, window, flow, region), late ``tlast`` with a
        throttled region, stray beats, ``tuser`` inside a tile, eight bad
@@ -55,14 +56,53 @@ Runs
        four sets of its own (the default, the default's signs at full scale, two
        random sets, one with random bits in the odd words' unused field), so that
        responses reach 4.3 million where the other runs stay below 0.47 million
+   * - ``busy``
+     - ``STATUS.BUSY`` read in every ``hclk`` cycle while tiles of up to 8 x 4 pass
+       one at a time and the sink holds each tile's last beat for 30 ``hclk``
+       cycles, at ``clk``/``hclk`` periods of 5.0/2.5, 10/10 and 1.0/2.5 ns
 
-The eleven runs simulate about 270 us, of which the texture run takes 43 us, and
-the sign-off's bench check reports 5.8 s of simulation for them. CI also builds the
-same bench with ``MULTIPLIERS`` = 25 (``make bench-m25``, which defines
-``OFE_MULTIPLIERS``): all eleven runs pass there, and the workload gives
-29.19 Mpixel/s, below the 30.7 that the specification needs, which is why the block
-is built with 49. The warp has a unit test of its own (``make unit-test``), which
-compares line buffer 1 with the model after eight tiles and a reset.
+The ``bus_reset`` run ends with three sweeps that drive the bus by hand. Each prints
+its first failures and a count of failed cases.
+
+* ``COEF_DATA`` over ``hresetn`` pulses of 1 to 20 edges, released just after a
+  rising edge: all eight registers keep their word and ``CONFIG`` reads its reset
+  value.
+* A transfer in the first cycle after pulses of one, two and three edges (a
+  ``CONFIG`` write and read, a read and a write command, an ``APPLY``) must be held
+  for at least one wait state and then performed, and so must ``CONFIG`` writes and
+  reads in the second to fourth cycles after one- and two-edge pulses. A command
+  must set ``COEF_DONE`` and move its word, and an ``APPLY`` must show in
+  ``APPLY_PENDING``.
+* A write command is posted and ``hresetn`` falls 0.01 to 4.01 ns after its data
+  phase, in 250 ps steps, with 1 to 8 edges low (four rounds of random words and
+  phases at four edges, 187 cases). ``COEF_DATA`` must still hold the word, and the
+  addressed word must be the old or the written one. Both outcomes occur at every
+  edge count.
+
+In the ``busy`` run a read must show ``BUSY`` at 1 when its address phase comes 2
+``hclk`` and 3 ``clk`` cycles or more after the descriptor was accepted and before
+the last beat is taken, and at 0 when it comes that long after the last beat left
+with no tile since. The run checks that the last beat was held. It ends at the
+functional periods, where all twelve of its tiles pass, and the slower pairs take
+the first four. The bench's clocks can be stopped after a falling edge and started
+again with other periods for this.
+
+On release 1.2's RTL (commit 83c4899) the new checks fail: every reset length loses
+``COEF_DATA``, 13 of the 27 cases of the second sweep fail (no wait state, and the
+transfer is lost or answered from registers still in reset), 18 of the 68 four-edge
+commands leave an all-zero word, and ``BUSY`` reads 0 while the last beat waits in
+all tiles at 5.0/2.5 and 10/10 ns and in 5 of 12 at 1.0/2.5 ns. Holding ``BUSY`` at
+1 in a scratch copy of the RTL fails the other half of the check. On the RTL of
+commit 9f385da all of them pass.
+
+The twelve runs simulate about 450 us, of which the ``busy`` run takes 124 us (mostly
+at the slow clock pairs), and the sign-off's bench check reports 5.1 s of simulation
+for them. CI also builds the same bench with ``MULTIPLIERS`` = 25 (``make
+bench-m25``, which defines ``OFE_MULTIPLIERS``): all twelve runs pass there, and the
+workload gives 29.19 Mpixel/s, below the 30.7 that the specification needs, which is
+why the block is built with 49. The warp has a unit test of its own (``make
+unit-test``), which compares line buffer 1 with the model after eight tiles and a
+reset.
 
 Coverage and mutants
 --------------------
@@ -360,6 +400,15 @@ Known weaknesses
   are not forced.
 * The race in which a write passes the ``SETS_IN_USE`` check as a tile is accepted
   has two allowed outcomes and is not tested.
+* The configuration bundle's crossing through a register-block reset is not
+  tested. The bench has no delays, so the core cannot sample a bundle while it
+  changes, and an ``APPLY`` held after a short ``hresetn`` pulse is seen only in
+  ``APPLY_PENDING``, not in the bundle that a tile uses.
+* ``BUSY`` is judged only with one tile in the block at a time, and ``ACTIVE_SET``,
+  ``ACTIVE_VALID``, ``SETS_IN_USE`` and ``CORE_READY`` are not held to the latency
+  rule of the synchronized levels.
+* The abandoned commands are write commands on an idle core. A read command, or a
+  command that waits behind the filter, abandoned by ``hresetn`` is not tested.
 * No gate-level simulation of functional mode has run yet.
 * Carry terms of the CORDIC's adders that no response reaches count against the
   mutant bar like the iteration-10 survivor, because the sign-off's proof does not
