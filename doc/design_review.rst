@@ -122,9 +122,13 @@ has not run yet, the row says so.
        the register block was still in reset, and was lost.
      - high
      - The address phase is captured by flip-flops held clear only while
-       ``hresetn`` is low, and its data phase waits with ``hreadyout`` at 0 until the
-       block is out of reset.
-     - Bench run ``bus_reset``.
+       ``hresetn`` is low. Its data phase waits with ``hreadyout`` at 0 from the first
+       ``hclk`` edge that sees the pin low until the registers hold their reset
+       values, for a pulse of any length, because the hold takes the reset
+       synchronizer's second stage and output register as well as the registers' own
+       reset.
+     - Bench run ``bus_reset``, its sweep of transfers in the first cycles after
+       pulses of one to three edges (13 of 27 cases fail on release 1.2's RTL).
    * - C4
      - An asynchronously asserted reset reaches synchronous logic inside a setup
        window, so coefficient address flops can split and a write land in a wrong
@@ -200,10 +204,21 @@ with the same method. Its findings:
      - A register-block reset during a posted command clears the held data while the
        core samples it, and a later command can take the old one's acknowledge.
      - medium
-     - Held command data and bundle are not cleared by the reset and change only while
-       the handshake is idle; the core performs a command only while its request is
-       up; no new post until the old acknowledge has fallen.
-     - Bench run ``bus_reset``.
+     - ``COEF_DATA0`` to ``COEF_DATA7``, the command fields and the bundle have no
+       reset. A four-phase reset handshake on each bridge (``ofe_bus_fence``) keeps
+       them from being taken while they change. The core raises a fence when it sees
+       ``hresetn`` low or the register block's notice, and takes nothing until the
+       register block's reset is over, the request's fall has been seen on ``clk``
+       and the notice has fallen. The register block drops the request on notice,
+       keeps ``COEF_PENDING`` at 1 for a dropped command until it sees the fence, and
+       raises no request and changes no bundle until the handshake is idle. Each side
+       holds its level until the other side's answer arrives, so the handshake ends at
+       any ratio of the clocks, also for a pulse that only one side sees. No new post
+       is made until the old acknowledge has fallen.
+     - Bench run ``bus_reset``, its sweeps of ``COEF_DATA`` over resets of 1 to 20
+       edges and of write commands dropped by ``hresetn`` (every case fails on
+       release 1.2's RTL). The bundle's part needs real delays and is argued here,
+       not simulated.
    * - N6
      - After a dropped tile, rules that wait for "the previous tile" would wait for
        events that a dropped tile never reaches.
@@ -486,3 +501,46 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
      - Read in the code; ``make test-trunk-wires`` and the gcd layout checks pass with
        the fix. Whether two tree databases of one run now give one drawing was not
        run.
+
+Rows K1 to K3 are defects of release 1.2 in the status crossing and the scan
+constraints, each with its case. C3 and N5 above read as fixed after release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``STATUS.BUSY`` was built with ``m_axis_tvalid`` for the output FIFO, and a
+       tile's last beat spends one ``clk`` cycle in the queue before it reaches the
+       head slot, so a read after that edge could return ``BUSY`` = 0 with a beat
+       still to leave.
+     - medium
+     - The level counts every beat that the FIFO holds, in the queue or in a slot.
+     - Bench run ``busy`` at ``clk`` and ``hclk`` periods of 5.0 and 2.5, 10 and 10,
+       and 1.0 and 2.5 ns (13 of 20 tiles fail on release 1.2's RTL).
+   * - K2
+     - ``ACTIVE_VALID`` and ``ACTIVE_SET`` crossed as independent bits, two of which
+       change at once when a tile leaves or enters the back end. An ``hclk`` edge
+       inside their arrival skew could show ``ACTIVE_VALID`` at 1 with a set that no
+       tile used.
+     - medium
+     - The field's bits change at least two ``clk`` cycles apart, more than the 1 ns
+       bound on the crossing, and the set changes only while the valid bit is 0. A
+       sample with the valid bit at 1 therefore holds a set that the back end had,
+       and the register block shows the set only with the valid bit. This costs up
+       to four ``clk`` cycles of latency.
+     - Argued here. A zero-delay simulation cannot show the skew.
+   * - K3
+     - The ``shift`` mode held ``scan_en`` by case analysis, which removes its arcs,
+       and ``func`` holds it at 0, so no mode timed ``scan_en`` to the scan flops and
+       the clock gates' test enables.
+     - medium
+     - ``scan_en`` stays free in the ``shift`` mode's constraints and is timed at
+       100 MHz from its input budget. ``test_mode`` is static in both modes.
+     - Sign-off ``slack`` in mode ``shift``, not yet run on a routed database with
+       this constraint.
