@@ -175,6 +175,15 @@ test-eco-judge: layout-cases grade
 	$(PYTHON) tests/test_eco_judge.py $(LAYOUT_CASES)/trunk/$(LAYOUT_ODB) --grade $(GRADE_DIR) \
 	  --work $(LAYOUT_CASES)/judge 2>&1 | tee $(LAYOUT_CASES)/test_eco_judge.txt
 
+# The ECO session's setup check on the gcd case in LVT and SLVT: where the transition repair takes a path below zero
+# its buffers are taken back and the round ends at or above zero, and a round that ends below zero stops the stage.
+.PHONY: test-eco-setup
+test-eco-setup: grade
+	LAYOUT_VARIANTS=eco LAYOUT_CASES=$(LAYOUT_CASES) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	  tests/build_layout_cases.sh
+	$(PYTHON) tests/test_eco_setup.py $(LAYOUT_CASES)/eco/$(LAYOUT_ODB) --grade $(GRADE_DIR) --cores $(NUM_CORES) \
+	  --work $(LAYOUT_CASES)/setup 2>&1 | tee $(LAYOUT_CASES)/test_eco_setup.txt
+
 # CLOCK TRANSITIONS
 .PHONY: clock-slew test-clock-slew
 
@@ -278,14 +287,18 @@ $(ECO_OUT)/6_final.odb: $(ECO_INPUTS)
 # The repair's mark for data transitions, and the judge's limit, both in ps (implementation notes, ECO stage).
 ECO_MARK = 63.0
 ECO_JUDGE_LIMIT = 69.0
-# One round: $(1) the input folder, $(2) the output folder, $(3) its flow variant, $(4) its number.
-define eco_round
-	mkdir -p $(2) $(ECO_WORK)/logs/asap7/ofe/$(3)
+# The repair session of one round: $(1) the input folder, $(2) the output folder, $(3) its log, $(4) its number.
+define eco_session
 	OFE_ECO_ROUND=$(4) OFE_ECO_MARK=$(ECO_MARK) ECO_IN=$(abspath $(1)) ECO_OUT=$(abspath $(2)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
 	  OFE_ECO_FAST_LIBS="$(abspath $(ECO_FAST_LIBS))" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="$(ECO_FILL)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_WORK)/logs/asap7/ofe/$(3)/eco.log
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(3)
+endef
+# One round: $(1) the input folder, $(2) the output folder, $(3) its flow variant, $(4) its number.
+define eco_round
+	mkdir -p $(2) $(ECO_WORK)/logs/asap7/ofe/$(3)
+	$(call eco_session,$(1),$(2),$(ECO_WORK)/logs/asap7/ofe/$(3)/eco.log,$(4))
 	ECO_OUT=$(abspath $(2)) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" OPENROAD="$(OPENROAD)" \
 	  scripts/eco_route.sh $(ECO_WORK)/logs/asap7/ofe/$(3)
 	cp $(1)/1_2_yosys.v $(2)/1_2_yosys.v
@@ -297,13 +310,17 @@ endef
 # The rounds after the second run while the judge lists nets on the last one (scripts/eco_stage.sh). The judge's
 # limit lies under the specification's 70 ps by the spread between the flow's extraction and sign-off's
 # (implementation notes, ECO stage).
-.PHONY: eco eco-round eco-judge
+.PHONY: eco eco-round eco-session eco-judge
 # Make runs a recipe line that names $(MAKE) even under make -n, so the script gets make's name by another variable.
 ECO_MAKE = $(MAKE)
 eco:
 	ECO_ROOT=$(abspath $(ECO_WORK)) MAKE="$(ECO_MAKE)" scripts/eco_stage.sh
 eco-round:
 	$(call eco_round,$(ECO_ROUND_IN),$(ECO_WORK)/results/asap7/ofe/$(ECO_ROUND_VARIANT),$(ECO_ROUND_VARIANT),$(ECO_ROUND))
+# The repair session alone, without its reroute and report, on any folder with a routed database, its SDC and SPEF.
+eco-session:
+	mkdir -p $(ECO_SESSION_OUT)
+	$(call eco_session,$(ECO_SESSION_IN),$(ECO_SESSION_OUT),$(ECO_SESSION_OUT)/eco.log,$(or $(ECO_ROUND),1))
 eco-judge:
 	ECO_OUT=$(abspath $(ECO_JUDGE_DIR)) OFE_ROOT=$(CURDIR) OFE_ECO_LIBS="$(abspath $(ECO_LIBS))" \
 	  OFE_ECO_MARK=$(ECO_MARK) OFE_ECO_JUDGE_LIMIT=$(ECO_JUDGE_LIMIT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -41,7 +41,9 @@ keep_if_same "$cases/pins.tcl" || true
 # The flow's gcd example, its config.mk copied and given the block's L outline (15.12 um high, as a multiple of
 # 1.08 um must be) and supply grid, and leaf clusters of 8 flops so that the tree has buffers above its leaves.
 # The "trunk" case also takes the block's clock layer hook and its trunk drawing before detailed routing; the
-# "stock" case keeps the platform's clock layers and lets the router draw the trunks.
+# "stock" case keeps the platform's clock layers and lets the router draw the trunks. The "eco" case is the trunk
+# case in the block's LVT and SLVT cells, which the ECO stage names, and without the adder cells, as on the block
+# (repair_design did not end on a net driven by an FAx1's SN). It is built only where LAYOUT_VARIANTS lists it.
 # The flow does not follow changes to its configuration, so a case whose copy changes is rebuilt from scratch.
 # The checksum of the hooks and pins that the cases use goes into the copy for the same reason.
 hooks=$(cat "$root/flow/floorplan.tcl" "$root/flow/pdn.tcl" "$root/flow/pre_grt.tcl" "$root/flow/trunk_wires.tcl" \
@@ -64,12 +66,15 @@ export PDN_TCL = $root/flow/pdn.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 6
 EOF
-  if [ "$variant" = trunk ]; then
+  if [ "$variant" != stock ]; then
     cat >> "$config.new" <<EOF
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $root/flow/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $root/flow/trunk_wires.tcl
 EOF
+  fi
+  if [ "$variant" = eco ]; then
+    printf 'export ASAP7_USE_VT = LVT SLVT\nexport ADDER_MAP_FILE =\n' >> "$config.new"
   fi
   if ! keep_if_same "$config"; then
     rm -rf "$cases/$variant/logs" "$cases/$variant/objects" "$cases/$variant/reports" "$cases/$variant/results"
@@ -79,7 +84,7 @@ EOF
 # FLOW
 # The runs stop after routing: the flow's final report step deletes routing obstructions and stops on the
 # system-reserved ones that OpenROAD puts in the notch (ODB-1111).
-for variant in trunk stock; do
+for variant in ${LAYOUT_VARIANTS:-trunk stock}; do
   write_config $variant
   start=$(date +%s)
   make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$cases/$variant/config.mk" \
