@@ -744,6 +744,32 @@ Marks. The judge's limit and the repair's mark are set as follows:
   rerouted. A smaller mark would repair more nets in each round, each of them
   rerouted and so open to the same change.
 
+Setup. ``repair_design`` has no bound on the delay it adds, so each round checks
+setup in its own session after the transition repair and the halfway buffers:
+
+* On every path with negative setup slack, the buffers that the round's repair put
+  on a target net are removed by name, and the net gets one ``BUFx4f`` halfway
+  between its driver and the centre of its pins above the mark.
+* The session sees that buffer's two nets without wires (EST-0027), so the buffer
+  stays only where its driver's slack covers what the session cannot see. We hold
+  the driver to the arrival it had on the routed net and count that net's wire
+  delay to its latest pin above the mark once more. Otherwise the net stays as
+  routed, above the mark, for the judge and the next round.
+* A round whose session still reads negative setup at its end (after the hold
+  repair and the legalization) stops the stage with its worst endpoint, its start
+  point and the slack. The session reads every net that the round changed without
+  wires, the nets whose buffers were taken back included, so this check can miss a
+  path that the extraction of the reroute puts below zero.
+
+``make test-eco-setup`` runs the session on the gcd case in LVT and SLVT, built
+without adder cells (``repair_design`` did not end on a net driven by an ``FAx1``'s
+``SN``). With 60 ps of setup slack and a 40 ps transition limit, the repair chains
+``BUFx4f`` on four nets of the worst paths and takes setup to -34.0 ps. The round
+takes the 17 buffers back, puts one halfway on each net and ends at +53.0 ps. Its
+reroute, extracted with the platform's rules outside the test, read +55.4 ps at SS.
+With the clock 10 ps short of the worst path, the round stops the stage and names
+that path.
+
 Repeatability
 -------------
 

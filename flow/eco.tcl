@@ -173,6 +173,46 @@ foreach net [dict keys $targets] {
 }
 puts "eco: $delay_kept target nets of delay cells within the limit stay as routed"
 
+# TARGET DRIVERS AS ROUTED
+# The setup check after the repair needs each target's pins above the mark, the arrival at its driver and the wire
+# delay to the latest of those pins, which are read here with the extraction, before the repair changes the net.
+proc eco_arrival {pin} {
+  set latest ""
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e30 && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+proc eco_over_pins {net} {
+  set over {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::eco_near} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+set target_drivers [dict create]
+foreach net [dict keys $targets] {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1 || [eco_arrival $driver] eq ""} {
+    continue
+  }
+  set arrival [eco_arrival $driver]
+  set over [eco_over_pins $net]
+  set wire 0.0
+  foreach pin $over {
+    if {[eco_arrival $pin] ne ""} {
+      set wire [expr {max($wire, [eco_arrival $pin] - $arrival)}]
+    }
+  }
+  dict set target_drivers [get_full_name $driver] [list $net [lmap pin $over {get_full_name $pin}] $arrival $wire]
+}
+
 set_dont_touch [get_nets *]
 foreach net [dict keys $targets] {
   unset_dont_touch [get_nets $net]
@@ -205,6 +245,17 @@ proc eco_net_slew {net} {
 # wire10856/A at 69.4 ps in sign-off. A target net whose pins the session still reads above the mark (its wires and
 # extraction are unchanged) gets a BUFx4f halfway between its driver and the centre of the pins above the mark,
 # which drives those pins, where the driver has more than 20 ps of setup slack.
+proc eco_halfway {driver pins} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [eco_centre [sta::sta_to_db_pin $pin]] px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+  }
+  lassign [eco_centre [sta::sta_to_db_pin $driver]] dx dy
+  return [list [expr {($dx + $sx / [llength $pins]) / 2.0}] [expr {($dy + $sy / [llength $pins]) / 2.0}]]
+}
 set split_buffers 0
 set eco_split_slack [sta::time_sta_ui 20e-12]
 foreach net [dict keys $targets] {
@@ -222,25 +273,11 @@ foreach net [dict keys $targets] {
     puts "eco: target $net is still above the mark and stays (driver slack [format %.1f $slack])"
     continue
   }
-  set over {}
-  set sx 0.0
-  set sy 0.0
-  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
-    set pin_slew [get_property $pin slew_max]
-    if {$pin_slew eq "" || $pin_slew <= $eco_near} {
-      continue
-    }
-    lassign [eco_centre [sta::sta_to_db_pin $pin]] px py
-    set sx [expr {$sx + $px}]
-    set sy [expr {$sy + $py}]
-    lappend over $pin
-  }
+  set over [eco_over_pins $net]
   if {$over eq {}} {
     continue
   }
-  lassign [eco_centre [sta::sta_to_db_pin $driver]] dx dy
-  set x [expr {($dx + $sx / [llength $over]) / 2.0}]
-  set y [expr {($dy + $sy / [llength $over]) / 2.0}]
+  lassign [eco_halfway $driver $over] x y
   set before_slew [eco_net_slew $net]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $over -location [list $x $y] \
     -buffer_name ofe_eco_split_$split_buffers$eco_suffix -net_name ofe_eco_split_${split_buffers}${eco_suffix}_net
@@ -250,6 +287,113 @@ foreach net [dict keys $targets] {
 }
 puts "eco: $split_buffers target nets that the repair left get a buffer halfway"
 eco_slack "after the halfway buffers"
+
+# SETUP AFTER THE TRANSITION REPAIR
+# repair_design adds delay without a bound. In run 20 it split the 28.6 um net from the AOI211x1 _169533_ with a
+# chain of eight BUFx4f (about 170 ps), and the next round opened at -86.8 ps. On every path with negative setup
+# slack, the buffers that this round put on a target net are taken back, and the net gets one BUFx4f halfway to its
+# pins above the mark instead, or stays as routed if that buffer leaves its driver short of slack.
+proc eco_round_buffers {driver} {
+  set found {}
+  set outputs [list $driver]
+  while {$outputs ne {}} {
+    set outputs [lassign $outputs pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+      set inst [get_cells -of_objects $load]
+      set name [get_full_name $inst]
+      if {[dict exists $::before $name] || $name in $found
+          || ![get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+        continue
+      }
+      lappend found $name
+      lappend outputs [get_full_name [get_pins -of_objects $inst -filter "direction==output"]]
+    }
+  }
+  return $found
+}
+# remove_buffers with an empty or unmatched list removes every buffer in the block, the clock tree's included, so
+# each name is looked up first and checked again afterwards. Its count (RSZ-0026) adds up over the session.
+proc eco_remove_buffers {names} {
+  set block [ord::get_db_block]
+  if {$names eq {}} {
+    error "eco: no buffer named for removal"
+  }
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: buffer $name is not in the block"
+    }
+  }
+  remove_buffers {*}$names
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco: buffer $name was not removed"
+    }
+  }
+}
+set taken [dict create]
+while {1} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= 0} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[dict exists $target_drivers $pin] && ![dict exists $taken $pin] && $pin ni $drivers} {
+        lappend drivers $pin
+      }
+    }
+  }
+  if {$drivers eq {}} {
+    break
+  }
+  foreach driver $drivers {
+    set names [eco_round_buffers $driver]
+    dict set taken $driver $names
+    if {$names ne {}} {
+      eco_remove_buffers $names
+      puts "eco: target [lindex [dict get $target_drivers $driver] 0] on a path below zero: [llength $names] buffers\
+        taken back ([join $names { }])"
+    }
+  }
+}
+# The session sees the halfway buffer's two nets with no wire (EST-0027). The driver is therefore held to the
+# arrival it had on the whole routed net, and the wire delay to its latest pin above the mark counts once more.
+set setup_buffers 0
+set setup_taken 0
+set setup_kept 0
+dict for {driver names} $taken {
+  if {$names eq {}} {
+    continue
+  }
+  incr setup_taken
+  lassign [dict get $target_drivers $driver] net over arrival wire
+  if {$over eq {}} {
+    puts "eco: target $net stays as routed (no pin above the mark)"
+    incr setup_kept
+    continue
+  }
+  lassign [eco_halfway [get_pins $driver] [get_pins $over]] x y
+  # insert_buffer appends a number to the names it is given, so the buffer is named by what it returns.
+  set label ofe_eco_setup_$setup_buffers$eco_suffix
+  set name [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $over] \
+    -location [list $x $y] -buffer_name $label -net_name ${label}_net]]
+  incr setup_buffers
+  set slack [get_property [get_pins $driver] slack_max]
+  set now [eco_arrival [get_pins $driver]]
+  set unseen [expr {($now eq "" ? 0.0 : max(0.0, $arrival - $now)) + $wire}]
+  if {$slack ne "INF" && $slack < $unseen} {
+    eco_remove_buffers [list $name]
+    puts "eco: target $net stays as routed: a BUFx4f halfway leaves its driver [format %.1f $slack] ps of slack,\
+      [format %.1f $unseen] ps of wire unseen"
+    incr setup_kept
+    continue
+  }
+  puts "eco: target $net gets a BUFx4f at ([format %.1f $x] [format %.1f $y]) for its [llength $over] pins above the\
+    mark (driver slack [format %.1f $slack] ps, [format %.1f $unseen] ps of wire unseen)"
+}
+puts "eco: $setup_taken target nets on paths below zero without this round's buffers, $setup_kept of them as routed"
+eco_slack "after the setup check"
 
 # GUARDED NETS: DRIVER SIZES
 # A net left closed by the slack guard keeps its wires and gets no buffer; its driver takes the next larger cell of
@@ -601,6 +745,30 @@ foreach inst [$block getInsts] {
 puts "eco: legalization moved new or resized cells by up to [format %.2f [expr {$worst_move / 1000.0}]] um ($worst_name),\
   and $moved_neighbours unchanged cells by up to [format %.2f [expr {$worst_neighbour / 1000.0}]] um"
 check_placement -verbose
+
+# SETUP AT THE END OF THE ROUND
+# A round that ends below zero stops the stage with its worst path, rather than hand a known miss to the sign-off.
+# Each path is read as it is found, because the next search deletes the paths of the last one, and reading those
+# crashed the session.
+eco_slack "at the end of the round"
+set count 0
+set worst ""
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$slack >= 0} {
+    continue
+  }
+  incr count
+  if {$worst eq "" || $slack < [lindex $worst 0]} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set worst [list $slack $endpoint [get_full_name [get_property $path startpoint]]]
+  }
+}
+if {$count > 0} {
+  lassign $worst slack endpoint startpoint
+  error "eco: round $::env(OFE_ECO_ROUND) ends with setup [format %.1f $slack] ps at $endpoint from $startpoint\
+    (endpoints below zero: $count)"
+}
 
 # CHANGED NETS
 # Every net of a new, resized or moved cell loses its wires, so that the routers build it again.
