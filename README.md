@@ -148,13 +148,17 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   at the detailed route's first iteration (25,363 violations against 25,567); its
   ECO stage opened at setup 21.9 ps, hold 9.0 ps and 171 nets above the mark (run
   18: 22.8, 9.0, 176; run 19: 21.4, 9.0, 164);
-- the ECO stage's transition repair can cost setup unchecked, a defect of release
+- the ECO stage's transition repair could cost setup unchecked, a defect of release
   1.2 that run 20 shows: its first round split a 28.6 um net from the AOI211x1
   `_169533_` with eight `BUFx4f` (about 170 ps), since the repair judges the nets it
   creates without parasitics, and round 2 opened at setup -86.8 ps on the extracted
-  database. The stage repairs no setup and has no setup check, so sign-off's `slack`
-  item is expected to fail on run 20. The fix (take back a repair's buffers on
-  failing paths, then fail the stage naming the path) is not written;
+  database. On main since commit 47fd9df each round checks setup after its repair,
+  takes its buffers back by name on paths below zero, puts one halfway buffer where
+  the driver's slack covers the wire that the session cannot see, and stops the stage
+  naming the path if setup is still negative (`make test-eco-setup` on the gcd case
+  fails on release 1.2's script and passes). The session reads changed nets without
+  wires, so the check can miss a path that the reroute's extraction puts below zero,
+  and the judge does not check setup;
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
@@ -187,13 +191,30 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
-Main after release 1.2 (not yet in a release run): the trunk drawing's fixes for
-J1, J2 and J6 (commit 52c3f97) and the tree stage's delay cells beside their loads
-(commits cd2c258 and ce56634). Release 1.2 is commit 83c4899; its flow files are the
-ones that runs 18, 19 and 20 used. Run 21 (cd2c258) was stopped by hand at its global
-route: the machine of runs 20 and 21 ran the flow about 2.3 times slower than run
-18's (placement repair 22 min 51 s against about 9 minutes, global route 62 minutes
-against 30), so run 21 would have taken about seven hours, and it slowed run 20.
+Main after release 1.2 (not yet in a release run):
+- the RTL's register-block reset and status crossings (commit 9f385da; design
+  review C3, N5 and K1 to K3): `COEF_DATA0` to `COEF_DATA7` keep their values over
+  a register-block reset; a transfer after an `hresetn` pulse of any length is held
+  until the registers hold their reset values; a reset handshake on each bridge
+  keeps the core from taking a command or bundle while the register block drops or
+  reloads it; `STATUS.BUSY` counts every beat in the output FIFO; `ACTIVE_VALID`
+  and `ACTIVE_SET` cross as one field. The testbench's `bus_reset` sweeps and its
+  `busy` run fail on release 1.2's RTL and pass on main (`doc/verification.rst`);
+- `scan_en` timed in the `shift` mode at 100 MHz (it was held by case analysis in
+  both modes);
+- the ECO stage's setup check (above), the trunk drawing's fixes for J1, J2 and J6
+  (commit 52c3f97) and the tree stage's delay cells beside their loads (commits
+  cd2c258 and ce56634);
+- the interface specification, specification and integration notes corrected where
+  they stated behaviour that the RTL does not have, and completed where they left
+  it open.
+
+Release 1.2 is commit 83c4899; its flow files are the ones that runs 18, 19 and 20
+used. Run 21 (cd2c258) was stopped by hand at its global route on a slower machine.
+Run 23 is `make signoff` from a clean clone of commit 30c8241, the first with the new
+RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check; no
+file that an earlier stage reads changed) during its global route; it was running
+when these files were written.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ce56634 with
 an empty HOME in 26 min 32 s, beside run 20's ECO stage on the slower machine (commit
