@@ -1210,6 +1210,53 @@ module ofe_tb;
     end_sweep("write commands abandoned by hresetn");
   endtask
 
+  // An APPLY of a CONFIG that differs from the default in both fields, then an hresetn pulse
+  // 0 to 12 hclk cycles after its data phase, so that the first cases cut the bundle in flight.
+  // The last segment, which uses the default bundle, is then replayed. Its outputs change in
+  // every beat with the applied threshold alone or the applied set alone, so a tile that took
+  // the applied bundle or a mix of the two fails.
+  localparam logic [31:0] CUT_CONFIG = 32'h0001_4000;
+
+  task automatic cut_apply(input int delay);
+    logic [31:0] rdata;
+    string       what;
+    what = $sformatf("APPLY with hresetn falling %0d hclk cycles after its data phase", delay);
+    sweep_cases++;
+    hand_poll(CORE_READY | APPLY_PENDING, CORE_READY, 2000, {what, ", before"});
+    hand_write(CONFIG, CUT_CONFIG, what);
+    hand_write(CONTROL, 32'h1, what);
+    repeat (delay)
+      @(posedge hclk);
+    hresetn_pulse(1 + delay % 3, 0.1 + 0.06 * real'(delay));
+
+    hand_read(STATUS, rdata, what);
+    if ((rdata & (CORE_READY | APPLY_PENDING)) != CORE_READY)
+      sweep_fail($sformatf("%s: STATUS reads %h, expected CORE_READY 1 and APPLY_PENDING 0", what, rdata));
+    hand_read(CONFIG, rdata, what);
+    if ((rdata & CONFIG_MASK) != CONFIG_RESET)
+      sweep_fail($sformatf("%s: CONFIG reads %h, expected its reset value", what, rdata));
+
+    // CORE_READY stays 1 over hresetn, so the default bundle's arrival cannot be seen. The
+    // tile waits 40 hclk cycles, several times a handshake.
+    wait_hclk(40);
+    jump(segments - 1);
+    repeat (2)
+      @(negedge clk);
+    wait_outputs(segments - 1, output_count(segments - 1));
+    wait_hclk(10);
+    hand_read(TILE_COUNT, rdata, what);
+    if (rdata != 32'h0000_0001)
+      sweep_fail($sformatf("%s: TILE_COUNT reads %h after the replayed tile", what, rdata));
+  endtask
+
+  task automatic cut_applies();
+    if (segment_config(segments - 1) != CONFIG_RESET)
+      fail("APPLY cut by hresetn: the last segment does not use the default bundle");
+    for (int delay = 0; delay <= 12; delay++)
+      cut_apply(delay);
+    end_sweep("APPLY cut by hresetn");
+  endtask
+
   task automatic register_block_resets();
     bus_run();
     for (int address = 40; address < 48; address++) begin
@@ -1222,6 +1269,7 @@ module ofe_tb;
     coef_data_over_resets();
     first_transfers();
     abandoned_commands();
+    cut_applies();
     bus.wait_ready();
     bus.status_is(CORE_READY, STATUS_MASK, "after the register-block reset sweeps");
     bus_run();
