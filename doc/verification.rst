@@ -32,7 +32,7 @@ Runs
      - ``hresetn`` alone in a write's data phase; registers return to defaults while
        ``COEF_DATA`` keeps its word; the core finishes with its shadowed bundle; a
        transfer in the first cycle after the release is held and performed; both
-       resets together; then the three register-block reset sweeps below
+       resets together; then the four register-block reset sweeps below
    * - ``malformed``
      - early ``tlast`` (descriptor, window, flow, region), late ``tlast`` with a
        throttled region, stray beats, ``tuser`` inside a tile, eight bad
@@ -61,7 +61,7 @@ Runs
        one at a time and the sink holds each tile's last beat for 30 ``hclk``
        cycles, at ``clk``/``hclk`` periods of 5.0/2.5, 10/10 and 1.0/2.5 ns
 
-The ``bus_reset`` run ends with three sweeps that drive the bus by hand. Each prints
+The ``bus_reset`` run ends with four sweeps that drive the bus by hand. Each prints
 its first failures and a count of failed cases.
 
 * ``COEF_DATA`` over ``hresetn`` pulses of 1 to 20 edges, released just after a
@@ -78,6 +78,15 @@ its first failures and a count of failed cases.
   phases at four edges, 187 cases). ``COEF_DATA`` must still hold the word, and the
   addressed word must be the old or the written one. Both outcomes occur at every
   edge count.
+* An ``APPLY`` of a ``CONFIG`` that differs from the default in both fields
+  (``THRESHOLD`` 0x4000, ``COEF_SET`` 1) is followed by an ``hresetn`` pulse of one
+  to three edges that falls 0 to 12 ``hclk`` cycles after the write's data phase
+  (13 cases). The first read after the release must show ``CORE_READY`` at 1 and
+  ``APPLY_PENDING`` at 0, and ``CONFIG`` must read its reset value. 40 ``hclk``
+  cycles later the run's last segment, which uses the default bundle, is replayed
+  and must match the model, and ``TILE_COUNT`` must read 1. The applied threshold
+  alone or the applied set alone changes all 16 beats of that tile. The cases at 0
+  and 1 cycles reach the configuration bridge while the bundle's request is up.
 
 In the ``busy`` run a read must show ``BUSY`` at 1 when its address phase comes 2
 ``hclk`` and 3 ``clk`` cycles or more after the descriptor was accepted and before
@@ -95,36 +104,51 @@ all tiles at 5.0/2.5 and 10/10 ns and in 5 of 12 at 1.0/2.5 ns. Holding ``BUSY``
 1 in a scratch copy of the RTL fails the other half of the check. On the RTL of
 commit 9f385da all of them pass.
 
-The twelve runs simulate about 450 us, of which the ``busy`` run takes 124 us (mostly
-at the slow clock pairs), and the sign-off's bench check reports 5.1 s of simulation
-for them. CI also builds the same bench with ``MULTIPLIERS`` = 25 (``make
-bench-m25``, which defines ``OFE_MULTIPLIERS``): all twelve runs pass there, and the
-workload gives 29.19 Mpixel/s, below the 30.7 that the specification needs, which is
-why the block is built with 49. The warp has a unit test of its own (``make
-unit-test``), which compares line buffer 1 with the model after eight tiles and a
-reset.
+The fourth sweep passes on the RTL of commit 30c8241. In a scratch copy of that RTL
+whose configuration bridge keeps ``apply_wanted`` through its reset, the cases at 0
+and 1 cycles fail on ``APPLY_PENDING`` and every other check of the run passes. A
+scratch copy of the bench without the pulse fails on ``CONFIG`` and on every beat
+of the replayed tile.
+
+The twelve runs simulate about 460 us, of which the ``busy`` run takes 124 us (mostly
+at the slow clock pairs) and the ``bus_reset`` run 81 us, and the sign-off's bench
+check reports 5.6 s of simulation for them. CI also builds the same bench with
+``MULTIPLIERS`` = 25 (``make bench-m25``, which defines ``OFE_MULTIPLIERS``): all
+twelve runs pass there, and the workload gives 29.19 Mpixel/s, below the 30.7 that
+the specification needs, which is why the block is built with 49. The warp has a
+unit test of its own (``make unit-test``), which compares line buffer 1 with the
+model after eight tiles and a reset.
 
 Coverage and mutants
 --------------------
 
-In the clean CI run of commit 53c3231 the runs reached 100% of the RTL's lines and
-branches. The mutant check of the eleven runs on the RTL of commit 3e8f3d9 caught
-26 of 30 mutants over all modules and 19 of 20 in control logic (the bars are 26
-and 14), with two more in each draw proved equivalent.
+In the sign-off's coverage check of commit 0be6613 (the RTL of commit 30c8241 and
+the cut-``APPLY`` sweep) the runs reached 100% of the RTL's lines (1,312) and 478
+of its 479 branches (99.8%). The branch not reached is the ``WAIT`` arm of
+``state <= credit_ok ? RUN : WAIT`` in the sequencer, where the credits would run
+out at a pixel that is not a row's last. No test has been written for it yet.
+Before the sweep, the configuration bridge's branch for a bundle that carries an
+``APPLY`` when a reset handshake starts was not reached either (99.8% of lines and
+99.6% of branches).
+
+The sign-off's ``function`` run of the twelve runs on the RTL of commit 30c8241
+caught 26 of 30 mutants over all modules and 18 of 20 in control logic (the bars
+are 26 and 14), with two more in each draw proved equivalent. The mutant check of
+commit 0be6613, with the cut-``APPLY`` sweep, gives the same verdicts.
 
 The survivors of that draw, and why no test catches them:
 
-* The reset of the coefficient holding register's flags (``ofe_coef_port``): the
-  register is always reloaded by the even fetch before the odd fetch uses it, at
-  least seven cycles after any reset.
-* ``|stage_valid`` inverted in the filter's clock-gate enable: every pixel issues
-  16 contiguous slots, so the input's valid keeps the gate open for the cycles the
-  pipeline needs.
-* ``filter_done`` four or fourteen cycles early (two mutants): at 49 multipliers
+* The reset of the coefficient holding register's flags (mutant 10, in
+  ``ofe_coef_port``): the register is always reloaded by the even fetch before the
+  odd fetch uses it, at least seven cycles after any reset.
+* ``|stage_valid`` inverted in the filter's clock-gate enable (13): every pixel
+  issues 16 contiguous slots, so the input's valid keeps the gate open for the
+  cycles the pipeline needs.
+* ``filter_done`` four or fourteen cycles early (18 and 111): at 49 multipliers
   no command is performed while the sequencer fetches, so only the timing of
   ``SETS_IN_USE`` and ``COEF_DONE`` moves, which the interface leaves open.
-* A carry term stuck at 0 in the CORDIC's iteration-10 subtractor
-  (``u_x_minus``, the term that passes a carry generated in bits 11 to 14 through
+* A carry term stuck at 0 in the CORDIC's iteration-10 subtractor (29,
+  ``u_x_minus``, the term that passes a carry generated in bits 11 to 14 through
   bits 15 to 18). This mutant changes no output for any response, so no test can
   catch it. The subtractor's result is used only when ``y`` is negative, and its
   second operand is then ``-(y >> 10) - 1``. After ten iterations the residual
@@ -135,9 +159,22 @@ The survivors of that draw, and why no test catches them:
   that the operand stays below 128 and the term is never 1 when the result is
   used. The proof is kept outside the repository's checks, and the sign-off's own
   proof does not settle the mutant.
+* ``start`` inverted as a condition of ``releasing`` in the configuration bridge
+  (93). ``releasing`` is then never set, so the next request can rise in the cycle
+  after the synchronized acknowledge falls, one ``hclk`` cycle sooner than in the
+  RTL. ``start`` still waits for that acknowledge to fall, so the request never
+  rises while the core acknowledges, and the held bundle still changes only while
+  both lines are low. A bundle that follows another handshake within a few cycles
+  (an ``APPLY`` held behind a resend, for example) therefore reaches the core up to
+  one ``hclk`` cycle sooner, and its ``APPLY_PENDING`` can fall a cycle sooner. The
+  interface specification gives no latency for a bundle or for ``APPLY_PENDING``,
+  so no test can tell the mutant from the RTL. In a probed scratch copy with the
+  mutant all twelve runs pass, and the only bundle that arrives sooner is the
+  ``APPLY`` held by the ``registers`` run's core reset, by two ``clk`` cycles. No
+  fall of ``APPLY_PENDING`` moves.
 
-The texture run was written for the last survivor. It does not catch it, but it
-catches the same term stuck at 0 in iteration 4's subtractor, which only its
+The texture run was written for the iteration-10 survivor. It does not catch it,
+but it catches the same term stuck at 0 in iteration 4's subtractor, which only its
 larger responses reach and which the other ten runs miss.
 
 Other draws (``--seed 2`` and ``3``) caught 28 and 29 of 30. Their survivors
@@ -400,8 +437,10 @@ Known weaknesses
   are not forced.
 * The race in which a write passes the ``SETS_IN_USE`` check as a tile is accepted
   has two allowed outcomes and is not tested.
-* The configuration bundle's crossing through a register-block reset is not
-  tested. The bench has no delays, so the core cannot sample a bundle while it
+* The default bundle's arrival after ``hresetn`` cannot be seen, because
+  ``CORE_READY`` stays 1, so the cut-``APPLY`` sweep replays its tile 40 ``hclk``
+  cycles after the release and does not test a descriptor accepted as the bundle
+  arrives. The bench has no delays, so the core cannot sample a bundle while it
   changes, and an ``APPLY`` held after a short ``hresetn`` pulse is seen only in
   ``APPLY_PENDING``, not in the bundle that a tile uses.
 * ``BUSY`` is judged only with one tile in the block at a time, and ``ACTIVE_SET``,
