@@ -217,8 +217,9 @@ with the same method. Its findings:
        is made until the old acknowledge has fallen.
      - Bench run ``bus_reset``, its sweeps of ``COEF_DATA`` over resets of 1 to 20
        edges and of write commands dropped by ``hresetn`` (every case fails on
-       release 1.2's RTL). The bundle's part needs real delays and is argued here,
-       not simulated.
+       release 1.2's RTL), and its sweep of an ``APPLY`` cut by ``hresetn``, after
+       which a tile must use the default bundle. A bundle sampled while it changes
+       needs real delays, so that part is argued here, not simulated.
    * - N6
      - After a dropped tile, rules that wait for "the previous tile" would wait for
        events that a dropped tile never reaches.
