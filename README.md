@@ -216,10 +216,9 @@ RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check; 
 file that an earlier stage reads changed) during its global route; it was running
 when these files were written.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ce56634 with
-an empty HOME in 26 min 32 s, beside run 20's ECO stage on the slower machine (commit
-29eefe5: 521 s on run 18's machine); later commits change only documents, run
-records and a trial script outside CI. The figures in the tables come from run 18 (commit
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
+an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
+run 18's machine alone). The figures in the tables come from run 18 (commit
 83c4899) unless a column names another run.
 
 ## Using the repository
