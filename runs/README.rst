@@ -448,3 +448,13 @@ area from the stage's report.
      - 0 router (route stage)
      -
      - ``2026-12-24-run20-partial.rst``
+   * - run 23, make signoff of the RTL with the register-block reset and status crossings mended
+     - 30c8241, then 41c0b42
+     - ECO stage, first round, when recorded
+     - +20.1 (ECO round 1 opening, extracted)
+     -
+     - +7.8
+     - 0
+     - 0 router (route stage)
+     -
+     - ``2026-12-25-run23.rst``

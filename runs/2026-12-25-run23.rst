@@ -1,0 +1,58 @@
+Run 23: make signoff with the register-block reset and status crossings mended
+==============================================================================
+
+Run 23 is ``make signoff`` from a fresh clone of commit 30c8241 with an empty
+``build/`` and the lock beside the clone, on a 15-core machine with 47 GB::
+
+    make signoff NUM_CORES=12 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record
+
+Commit 30c8241 is the first with the RTL of design review C3, N5 and K1 to K3 (the
+register-block reset, the bridges' reset fence, ``STATUS.BUSY``, the ``ACTIVE``
+field) and with ``scan_en`` timed in the ``shift`` mode. The checkout was brought
+forward twice while the flow ran, each time before the stage that reads the changed
+files: to f56adb1 (the ECO stage's setup check) during the global route, and to
+41c0b42 (the testbench's sweep of an ``APPLY`` cut by ``hresetn``) during the
+detailed route. No file that an earlier stage reads changed, so every stage ran on
+the files of commit 41c0b42. The run started at 06:51 UTC.
+
+Run 22, a clone of ab37876, was stopped by hand in its tree step: its testbench
+still expected ``COEF_DATA0`` to read 0 after ``hresetn``, so its sign-off would have
+failed the bench on a wrong check.
+
+Flow
+----
+
+* Synthesis to detailed placement in 43 minutes; placement repair 10 min 31 s.
+* Tree stage: the hold delay cells moved beside their loads (1,144 in the first
+  pass, the farthest 14.33 um), hold +12.5 ps before the second hold repair, which
+  added 11 cells and moved 6 more.
+* Global route: 731,045 um, 55 min 7 s.
+* Trunk drawing: 533 of 533 trunk nets drawn as fixed wiring (233 on a vertical M7
+  spine, 300 on a horizontal M6 spine, 2 repairs) in 895 s.
+* Detailed route: 24,256 violations after the first iteration (run 18: 25,567), 0
+  at the end. The route stage took 1 h 43 min with a peak of 40.1 GB.
+
+ECO stage
+---------
+
+::
+
+    eco: round 1 on .../base
+    eco: before: setup 20.1 ps, hold 7.8 ps
+    eco: 110 nets with a pin above 63.0 ps
+    eco: after the transition repair: setup -35.0 ps, hold 7.8 ps
+    eco: after the halfway buffers: setup -767.0 ps, hold 7.8 ps
+    eco: target u_array.u_filter_array.g_pair.g_even_multiplier[24].product_next[18] on a path below zero: 5 buffers taken back (wire18434 wire18433 wire18432 wire18431 wire18430)
+    eco: target u_array.u_filter_array.g_pair.g_even_multiplier[24].product_next[18] gets a BUFx4f at (144.7 42.8) for its 1 pins above the mark (driver slack 36.9 ps, 5.5 ps of wire unseen)
+    eco: after the setup check: setup -767.0 ps, hold 7.8 ps
+    eco: after the hold repair: setup 1.1 ps, hold 14.0 ps
+    eco: at the end of the round: setup 1.1 ps, hold 14.0 ps
+    eco: 255 new, resized or moved cells; wires of 493 nets cleared
+
+The round opened with 110 nets above the mark, against 176 in run 18, the first
+run whose tree stage moves the hold delay cells beside their loads. The repair
+chained five buffers on a multiplier net, as run 20's round 1 did with eight, and
+the new setup check took them back and put one buffer halfway. The -767.0 ps read
+after the halfway buffers stayed through the setup check, which found no target net
+on that path, and was gone after the guarded net's buffer, two clock size steps and
+the hold repair. Its cause was not found.
