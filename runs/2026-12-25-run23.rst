@@ -22,7 +22,8 @@ failed the bench on a wrong check.
 Flow
 ----
 
-* Synthesis to detailed placement in 43 minutes; placement repair 10 min 31 s.
+* Synthesis to detailed placement in 21 minutes (placement repair 10 min 31 s), the
+  tree stage with its repair in 27 minutes.
 * Tree stage: the hold delay cells moved beside their loads (1,144 in the first
   pass, the farthest 14.33 um), hold +12.5 ps before the second hold repair, which
   added 11 cells and moved 6 more.
