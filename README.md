@@ -212,9 +212,12 @@ Main after release 1.2 (not yet in a release run):
 Release 1.2 is commit 83c4899; its flow files are the ones that runs 18, 19 and 20
 used. Run 21 (cd2c258) was stopped by hand at its global route on a slower machine.
 Run 23 is `make signoff` from a clean clone of commit 30c8241, the first with the new
-RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check; no
-file that an earlier stage reads changed) during its global route; it was running
-when these files were written.
+RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check)
+during its global route and to 41c0b42 (a testbench sweep) during its detailed
+route, each before the stage that reads the changed files
+(`runs/2026-12-25-run23.rst`). It was in its ECO stage when these files were written,
+whose first round opened at setup 20.1 ps, hold 7.8 ps and 110 nets above the mark
+(run 18: 22.8, 9.0 and 176).
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
