@@ -1,6 +1,17 @@
 Releases
 ========
 
+After release 1.2
+-----------------
+
+Main carries changes that no release has yet: the RTL's register-block reset and
+status crossings (design review C3, N5 and K1 to K3), ``scan_en`` timed in the
+``shift`` mode, the ECO stage's setup check, the trunk drawing's fixes for J1, J2 and
+J6, the tree stage's delay cells beside their loads, and the documents' corrections.
+Run 23 (``runs/2026-12-25-run23.rst``) is ``make signoff`` of that RTL from a clean
+clone. It had not ended when this was written, so no verdict of the changed design
+is recorded.
+
 Release 1.2
 -----------
 
