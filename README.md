@@ -221,7 +221,7 @@ whose first round opened at setup 20.1 ps, hold 7.8 ps and 110 nets above the ma
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
-run 18's machine alone). The figures in the tables come from run 18 (commit
+run 18's machine alone); later commits change only documents and run records. The figures in the tables come from run 18 (commit
 83c4899) unless a column names another run.
 
 ## Using the repository
