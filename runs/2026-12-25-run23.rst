@@ -57,3 +57,25 @@ the new setup check took them back and put one buffer halfway. The -767.0 ps rea
 after the halfway buffers stayed through the setup check, which found no target net
 on that path, and was gone after the guarded net's buffer, two clock size steps and
 the hold repair. Its cause was not found.
+
+::
+
+    eco: round 2 on .../eco1
+    eco: before: setup 20.8 ps, hold 14.0 ps
+    eco: 5 nets with a pin above 63.0 ps
+    eco: after the setup check: setup 20.8 ps, hold 14.0 ps
+    eco: at the end of the round: setup 20.8 ps, hold 14.0 ps
+    eco: 6 new, resized or moved cells; wires of 0 nets cleared
+    eco_route: attempt 1 routed
+    eco_judge: 18 nets routed again, 18 of them in the result, 0 above the mark
+    eco_judge: worst pin u_array.u_filter_array.g_pair.pre_odd[22][2]$_DFF_P_/D at 63.00 ps; 0 pins above the judge's limit of 69.0 ps
+    eco_stage: round 2 passes its judge
+
+Round 2 opened at +20.8 ps on round 1's own extraction, where run 20's round 2 had
+opened at -86.8 ps after its first round's chain of eight buffers. Both reroutes
+passed at their first attempt (no DRT-1231), each in about 35 minutes. Round 2's
+five resizes and one hold buffer cleared no wires: the nets of those cells had none
+left when the count was taken, and the reroute built them. That was not looked into
+further.
+
+``2026-12-25-run23.png`` is the signed database (ECO variant).
