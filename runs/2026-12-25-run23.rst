@@ -74,8 +74,8 @@ the hold repair. Its cause was not found.
 Round 2 opened at +20.8 ps on round 1's own extraction, where run 20's round 2 had
 opened at -86.8 ps after its first round's chain of eight buffers. Both reroutes
 passed at their first attempt (no DRT-1231), each in about 35 minutes. Round 2's
-five resizes and one hold buffer cleared no wires: the nets of those cells had none
-left when the count was taken, and the reroute built them. That was not looked into
-further.
+five resizes and one hold buffer cleared no wires, since the count found none on
+the nets of those cells, and the reroute ended with 0 violations. Why those nets had
+no wires at that point was not looked into.
 
 ``2026-12-25-run23.png`` is the signed database (ECO variant).
