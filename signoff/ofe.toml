@@ -76,6 +76,20 @@ modes = ["func"]
 reason = "bus reset pin: the same chain on hclk"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["shift"]
+reason = "core reset pin in the shift mode, where scan_en is free so that capture is timed: the same two flops without asynchronous clear, and test_mode keeps the chain's output off the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_reset_sync.stage1"]
+modes = ["shift"]
+reason = "bus reset pin in the shift mode: the same chain on hclk, gated by test_mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_bus_down_sync.stage1"]
