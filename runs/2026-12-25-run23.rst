@@ -79,3 +79,32 @@ the nets of those cells, and the reroute ended with 0 violations. Why those nets
 no wires at that point was not looked into.
 
 ``2026-12-25-run23.png`` is the signed database (ECO variant).
+
+Sign-off
+--------
+
+The sign-off of ``make signoff`` (commit 41c0b42) failed two items, both from the
+``shift`` mode's new constraint on ``scan_en``::
+
+    FAIL  crossings    11 of 12 items passed, 353 s
+        fail unlisted/shift: 2 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_bus_reset_sync.stage1 (hclk), rst_n (asynchronous) to u_core_reset_sync.stage1 (clk). ...
+    FAIL  slack        33 of 36 items passed, 558 s
+        fail setup/shift/SS: -2.9996 ns (at least 0), scan_en to u_registers.coef_words[2][18]$_DFFE_PP_/SE; 456 of 34630 endpoints miss, by 1326 ns in all
+
+``scan_en``'s input delay was given on ``clk`` alone, so its paths to the 456 scan
+flops on ``hclk`` fell under the 1 ns bound of the ``clk`` to ``hclk`` crossing. And
+with ``scan_en`` free, the reset pins reach their synchronizers' first stages in the
+``shift`` mode, which has no crossing entry for them. Commit fb08bec gives
+``scan_en`` the same 3 ns budget on ``hclk``, takes off each clock's copy of it to
+the other clock's flops, and lists the two reset crossings for the ``shift`` mode.
+On the same database, ``signoff run --only crossings,slack`` at that commit passed
+14 of 14 and 36 of 36: ``scan_en`` has +6.27 ns of setup at SS in ``shift`` and +34
+ps of hold. No file of the flow changed, so the layout stands, and the full sign-off
+was run again on it from a clean clone of fb08bec (below).
+
+Every other item of the first sign-off passed, ``electrical``, ``clocks``, ``lvs``,
+``routing``, ``ir`` and ``gatesim`` among them. Its figures in mode ``func``: setup
++24.6 ps at SS (run 18: +9.0), hold +13.1 ps at FF (run 18: +14.0), worst data
+transition 63.0 ps at SS on ``u_array.u_filter_array.g_pair.pre_odd[22][2]$_DFF_P_/D``
+(run 18: 68.99 ps), 51.6 ps at TT and 51.3 ps at FF. The ``--release`` sign-off at
+41c0b42 was stopped once the ``shift`` failures were known.
