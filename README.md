@@ -215,9 +215,19 @@ Run 23 is `make signoff` from a clean clone of commit 30c8241, the first with th
 RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check)
 during its global route and to 41c0b42 (a testbench sweep) during its detailed
 route, each before the stage that reads the changed files
-(`runs/2026-12-25-run23.rst`). It was in its ECO stage when these files were written,
-whose first round opened at setup 20.1 ps, hold 7.8 ps and 110 nets above the mark
-(run 18: 22.8, 9.0 and 176).
+(`runs/2026-12-25-run23.rst`, picture `runs/2026-12-25-run23.png`). Its ECO stage
+opened at setup 20.1 ps, hold 7.8 ps and 110 nets above the mark (run 18: 22.8, 9.0
+and 176), its setup check took back a five-buffer chain, and its judge passed after
+round 2 with the worst data pin at 63.00 ps. Its sign-off failed `crossings` and
+`slack` in the `shift` mode only, on the new `scan_en` constraint (its input delay was
+on `clk` alone, so its paths to the 456 `hclk` scan flops fell under the 1 ns crossing
+bound, and the reset pins' crossings had no entry for that mode). Commit fb08bec
+mends both; on the same database `signoff run --only crossings,slack` passes, with
+`scan_en` at +6.27 ns of setup at SS. Every other item of that sign-off that had ended
+when these files were written passed, with setup +24.6 ps at SS, hold +13.1 ps at FF
+and the worst data transition 63.0 ps at SS in mode `func`. The sign-off run again on
+run 23's database from a clean clone of fb08bec had not ended when these files were
+written (see the run record for the items it had passed).
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
