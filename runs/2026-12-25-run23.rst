@@ -102,8 +102,12 @@ On the same database, ``signoff run --only crossings,slack`` at that commit pass
 ps of hold. No file of the flow changed, so the layout stands, and the full sign-off
 was run again on it from a clean clone of fb08bec (below).
 
-Every other item of the first sign-off passed, ``electrical``, ``clocks``, ``lvs``,
-``routing``, ``ir`` and ``gatesim`` among them. Its figures in mode ``func``: setup
+Every other item of the first sign-off that had ended by 13:17 UTC passed: ``lock``,
+``placement``, ``size``, ``structure``, ``design``, ``grid``, ``bench``, ``equiv``,
+``coverage``, ``electrical``, ``parasitics``, ``corners``, ``lvs``, ``macros``,
+``power``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``gatesim``,
+``routing``, ``ir`` and ``drc``. The RTL comparison and the mutants were still
+running then. Its figures in mode ``func``: setup
 +24.6 ps at SS (run 18: +9.0), hold +13.1 ps at FF (run 18: +14.0), worst data
 transition 63.0 ps at SS on ``u_array.u_filter_array.g_pair.pre_odd[22][2]$_DFF_P_/D``
 (run 18: 68.99 ps), 51.6 ps at TT and 51.3 ps at FF. The ``--release`` sign-off at
