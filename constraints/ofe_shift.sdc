@@ -67,11 +67,6 @@ set_output_delay {*}$hclk_arrival -min 0 $ahb_out
 # HCLK: SCAN CHAIN 7
 set_input_delay {*}$hclk_arrival -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$hclk_arrival -min 0 [get_ports {scan_in[7]}]
-
-# HCLK: SCAN ENABLE
-# scan_en also reaches the hclk scan flops and clock gates, which take it with the same budget on hclk.
-set_input_delay {*}$hclk_arrival -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_arrival -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_arrival -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_arrival -min 0 [get_ports {scan_out[7]}]
 
@@ -94,7 +89,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hclk to clk: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# scan_en: each clock times it from its own input delay, so its paths under the other clock's input delay are no
-# crossing.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en also reaches the hclk scan flops and clock gates. The tester drives both clocks at 100 MHz in shift, so
+# that path is bounded by the shift period less 3 ns for the phase of the two test clocks, not by the 1 ns bound.
+set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

@@ -542,9 +542,11 @@ constraints, each with its case. C3 and N5 above read as fixed after release 1.2
        the clock gates' test enables.
      - medium
      - ``scan_en`` stays free in the ``shift`` mode's constraints and is timed at
-       100 MHz from its input budget on each clock, since it reaches the scan flops
-       and clock gates of both. ``test_mode`` is static in both modes. With
-       ``scan_en`` free, the reset pins reach their synchronizers in ``shift`` too,
-       and their crossings are listed for that mode.
-     - Sign-off ``slack`` and ``crossings`` in mode ``shift`` on run 23's database:
-       ``scan_en`` at +6.27 ns of setup at SS and +34 ps of hold.
+       100 MHz from its input budget. Its paths to the ``hclk`` scan flops and clock
+       gates are bounded by the shift period less 3 ns for the phase of the two test
+       clocks. ``test_mode`` is static in both modes. With ``scan_en`` free, the reset
+       pins reach their synchronizers in ``shift`` too, and their crossings are listed
+       for that mode.
+     - Sign-off ``slack`` and ``crossings`` in mode ``shift`` on run 23's database
+       (``--only``): ``scan_en`` at +3.00 ns of setup at SS (to the ``hclk`` flops) and
+       +34 ps of hold.

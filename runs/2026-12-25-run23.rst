@@ -94,13 +94,19 @@ The sign-off of ``make signoff`` (commit 41c0b42) failed two items, both from th
 ``scan_en``'s input delay was given on ``clk`` alone, so its paths to the 456 scan
 flops on ``hclk`` fell under the 1 ns bound of the ``clk`` to ``hclk`` crossing. And
 with ``scan_en`` free, the reset pins reach their synchronizers' first stages in the
-``shift`` mode, which has no crossing entry for them. Commit fb08bec gives
-``scan_en`` the same 3 ns budget on ``hclk``, takes off each clock's copy of it to
-the other clock's flops, and lists the two reset crossings for the ``shift`` mode.
-On the same database, ``signoff run --only crossings,slack`` at that commit passed
-14 of 14 and 36 of 36: ``scan_en`` has +6.27 ns of setup at SS in ``shift`` and +34
-ps of hold. No file of the flow changed, so the layout stands, and the full sign-off
-was run again on it from a clean clone of fb08bec (below).
+``shift`` mode, which has no crossing entry for them. The first mend (commit fb08bec:
+the same budget on ``hclk``, and each clock's copy of it to the other clock's flops
+taken off) passed ``crossings`` and ``slack`` on this database, but a full sign-off
+from a clean clone of fb08bec failed ``exceptions`` (the two false paths match no
+path) and ``constrained`` (no bound on the ``clk`` to ``hclk`` paths from
+``scan_en``), and was stopped. The second mend bounds ``scan_en``'s paths to the
+``hclk`` flops by the shift period less 3 ns for the phase of the two test clocks
+(``set_max_delay 7000``), with no false path. On this database ``signoff run --only
+lock,sdc,exceptions,constrained,crossings,slack`` passed ``crossings`` (14 of 14) and
+``slack`` (36 of 36, ``scan_en`` at +3.00 ns of setup at SS and +34 ps of hold); its
+``sdc``, ``exceptions`` and ``constrained`` items had not ended when this record was
+written. No file of the flow changed, so the layout stands. No full sign-off with
+the final constraints has run.
 
 Every other item of the first sign-off that had ended by 13:17 UTC passed: ``lock``,
 ``placement``, ``size``, ``structure``, ``design``, ``grid``, ``bench``, ``equiv``,
@@ -112,3 +118,11 @@ running then. Its figures in mode ``func``: setup
 transition 63.0 ps at SS on ``u_array.u_filter_array.g_pair.pre_odd[22][2]$_DFF_P_/D``
 (run 18: 68.99 ps), 51.6 ps at TT and 51.3 ps at FF. The ``--release`` sign-off at
 41c0b42 was stopped once the ``shift`` failures were known.
+
+``make signoff``'s own checks on the database passed: the clock-layer report (533
+trunk nets on M6 and M7 apart from 2,546 pin accesses), ``make clock-slew`` at SS, TT
+and FF (16,470 clock pins at or below 40 ps) and the floorplan check with its two
+OPEN rows (utilization 65.3%, no M8 straps). The first sign-off ended SIGNOFF FAIL
+on ``crossings`` and ``slack`` with ``rtl`` open on its ``tool:`` row (429 of 11,475
+registers, the scan-flop form of the README's open items); ``mutants``, ``drc`` and
+``goals`` passed.
