@@ -221,13 +221,16 @@ and 176), its setup check took back a five-buffer chain, and its judge passed af
 round 2 with the worst data pin at 63.00 ps. Its sign-off failed `crossings` and
 `slack` in the `shift` mode only, on the new `scan_en` constraint (its input delay was
 on `clk` alone, so its paths to the 456 `hclk` scan flops fell under the 1 ns crossing
-bound, and the reset pins' crossings had no entry for that mode). Commit fb08bec
-mends both; on the same database `signoff run --only crossings,slack` passes, with
-`scan_en` at +6.27 ns of setup at SS. Every other item of that sign-off that had ended
-when these files were written passed, with setup +24.6 ps at SS, hold +13.1 ps at FF
-and the worst data transition 63.0 ps at SS in mode `func`. The sign-off run again on
-run 23's database from a clean clone of fb08bec had not ended when these files were
-written (see the run record for the items it had passed).
+bound, and the reset pins' crossings had no entry for that mode). Commit 819fa1b
+bounds those paths by the shift period less 3 ns and lists the crossings (a first
+mend with false paths, fb08bec, failed `exceptions` and `constrained`); on the same
+database `signoff run --only` passes `crossings` and `slack`, with `scan_en` at +3.00
+ns of setup at SS. Every other item of the first sign-off passed but `rtl`, open on
+its `tool:` row, with setup +24.6 ps at SS, hold +13.1 ps at FF and the worst data
+transition 63.0 ps at SS in mode `func`; the clock-layer report, `make clock-slew` and
+the floorplan check (its two OPEN rows) passed. No full sign-off with the final
+constraints has run, so the changed design is not yet shown to sign off as release
+1.2 did.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
