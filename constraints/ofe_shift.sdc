@@ -89,6 +89,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hclk to clk: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# scan_en also reaches the hclk scan flops and clock gates. The tester drives both clocks at 100 MHz in shift, so
-# that path is bounded by the shift period less 3 ns for the phase of the two test clocks, not by the 1 ns bound.
-set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

@@ -542,11 +542,12 @@ constraints, each with its case. C3 and N5 above read as fixed after release 1.2
        the clock gates' test enables.
      - medium
      - ``scan_en`` stays free in the ``shift`` mode's constraints and is timed at
-       100 MHz from its input budget. Its paths to the ``hclk`` scan flops and clock
-       gates are bounded by the shift period less 3 ns for the phase of the two test
-       clocks. ``test_mode`` is static in both modes. With ``scan_en`` free, the reset
-       pins reach their synchronizers in ``shift`` too, and their crossings are listed
-       for that mode.
-     - Sign-off ``slack`` and ``crossings`` in mode ``shift`` on run 23's database
-       (``--only``): ``scan_en`` at +3.00 ns of setup at SS (to the ``hclk`` flops) and
-       +34 ps of hold.
+       100 MHz from its input budget on ``clk``. ``test_mode`` is static in both
+       modes. With ``scan_en`` free, the reset pins reach their synchronizers in
+       ``shift`` too, and their crossings are listed for that mode. Its paths to the
+       456 ``hclk`` scan flops fall under the 1 ns crossing bound and miss it by
+       3.0 ns at SS. A 7 ns bound is refused by the limits, and false paths fail the
+       sign-off's ``exceptions`` and ``constrained``, so the miss is listed in
+       ``signoff/pending``.
+     - Run 23's sign-off, ``slack`` in mode ``shift`` (failed, -3.0 ns) and
+       ``crossings`` (passed with the listed entries, ``--only``).

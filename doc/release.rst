@@ -11,10 +11,10 @@ J6, the tree stage's delay cells beside their loads, and the documents' correcti
 Run 23 (``runs/2026-12-25-run23.rst``) is ``make signoff`` of that RTL from a clean
 clone (commit 30c8241, its checkout at 41c0b42 from the ECO stage on). Its sign-off
 failed ``crossings`` and ``slack`` in the ``shift`` mode on the new ``scan_en``
-constraint, which commit 819fa1b mends (``--only crossings,slack`` pass on the same
-database), and every other item passed but ``rtl`` on its ``tool:`` row (setup +24.6
-ps, hold +13.1 ps, worst data transition 63.0 ps). No full sign-off with the final
-constraints has run, so no release is made from run 23 yet.
+constraint. The crossings are now listed for that mode, and the ``scan_en`` paths to
+the ``hclk`` flops stay a listed miss of -3.0 ns (``signoff/pending``). Every other
+item passed but ``rtl`` on its ``tool:`` row (setup +24.6 ps, hold +13.1 ps, worst
+data transition 63.0 ps). No release is made from run 23.
 
 Release 1.2
 -----------

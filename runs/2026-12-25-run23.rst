@@ -99,14 +99,15 @@ the same budget on ``hclk``, and each clock's copy of it to the other clock's fl
 taken off) passed ``crossings`` and ``slack`` on this database, but a full sign-off
 from a clean clone of fb08bec failed ``exceptions`` (the two false paths match no
 path) and ``constrained`` (no bound on the ``clk`` to ``hclk`` paths from
-``scan_en``), and was stopped. The second mend bounds ``scan_en``'s paths to the
-``hclk`` flops by the shift period less 3 ns for the phase of the two test clocks
-(``set_max_delay 7000``), with no false path. On this database ``signoff run --only
-lock,sdc,exceptions,constrained,crossings,slack`` passed ``crossings`` (14 of 14) and
-``slack`` (36 of 36, ``scan_en`` at +3.00 ns of setup at SS and +34 ps of hold); its
-``sdc``, ``exceptions`` and ``constrained`` items had not ended when this record was
-written. No file of the flow changed, so the layout stands. No full sign-off with
-the final constraints has run.
+``scan_en``), and was stopped. The second mend bounded ``scan_en``'s paths to the ``hclk`` flops by the shift period
+less 3 ns (``set_max_delay 7000``, commit 819fa1b). On this database ``signoff run
+--only`` then passed ``crossings`` (14 of 14), ``slack`` (36 of 36, ``scan_en`` at
++3.00 ns of setup at SS and +34 ps of hold), ``exceptions`` and ``constrained``, and
+failed ``sdc``: ``limits/shift: set_max_delay: 7 (at most 1)``. The limits allow no
+bound over 1 ns, so the shift constraints are back to run 23's, with the reset
+crossings listed for the ``shift`` mode, and the -3.0 ns miss is listed in
+``signoff/pending``. No file of the flow changed, so the layout stands. No full sign-off with
+the crossing entries has run.
 
 Every other item of the first sign-off that had ended by 13:17 UTC passed: ``lock``,
 ``placement``, ``size``, ``structure``, ``design``, ``grid``, ``bench``, ``equiv``,

@@ -450,7 +450,7 @@ area from the stage's report.
      - ``2026-12-24-run20-partial.rst``
    * - run 23, make signoff of the RTL with the register-block reset and status crossings mended
      - 30c8241, then 41c0b42
-     - sign-off; the first failed crossings and slack in mode shift on the scan_en constraint, mended at 819fa1b (--only crossings,slack pass)
+     - sign-off; the first failed crossings and slack in mode shift on the scan_en constraint, crossings listed for shift; the scan_en miss (-3.0 ns) listed in signoff/pending
      - +24.6 (func, sign-off)
      -
      - +13.1 (FF)

@@ -221,16 +221,16 @@ and 176), its setup check took back a five-buffer chain, and its judge passed af
 round 2 with the worst data pin at 63.00 ps. Its sign-off failed `crossings` and
 `slack` in the `shift` mode only, on the new `scan_en` constraint (its input delay was
 on `clk` alone, so its paths to the 456 `hclk` scan flops fell under the 1 ns crossing
-bound, and the reset pins' crossings had no entry for that mode). Commit 819fa1b
-bounds those paths by the shift period less 3 ns and lists the crossings (a first
-mend with false paths, fb08bec, failed `exceptions` and `constrained`); on the same
-database `signoff run --only` passes `crossings` and `slack`, with `scan_en` at +3.00
-ns of setup at SS. Every other item of the first sign-off passed but `rtl`, open on
-its `tool:` row, with setup +24.6 ps at SS, hold +13.1 ps at FF and the worst data
-transition 63.0 ps at SS in mode `func`; the clock-layer report, `make clock-slew` and
-the floorplan check (its two OPEN rows) passed. No full sign-off with the final
-constraints has run, so the changed design is not yet shown to sign off as release
-1.2 did.
+bound, and the reset pins' crossings had no entry for that mode). The crossings are
+now listed for that mode (`--only crossings` passes on the same database). The
+`scan_en` paths to the `hclk` flops stay a miss of -3.0 ns at SS, listed in
+`signoff/pending` (`ofe:slack`, mode `shift` only): a 7 ns bound gave +3.00 ns but the
+limits refuse a `set_max_delay` over 1 ns (commit 819fa1b), and false paths failed
+`exceptions` and `constrained` (commit fb08bec), so the constraints are back to run
+23's. Every other item of its sign-off passed but `rtl`, open on its `tool:` row,
+with setup +24.6 ps at SS, hold +13.1 ps at FF and the worst data transition 63.0 ps
+at SS in mode `func`; the clock-layer report, `make clock-slew` and the floorplan
+check (its two OPEN rows) passed. No full sign-off with the crossing entries has run.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
