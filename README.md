@@ -234,7 +234,9 @@ check (its two OPEN rows) passed. No full sign-off with the crossing entries has
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
 an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
-run 18's machine alone); later commits change only documents and run records. The figures in the tables come from run 18 (commit
+run 18's machine alone). Later commits change documents, run records, the crossing
+entries and `signoff/pending`, with the constraints as they were; `signoff run
+--early` passed with them on run 23's placed database, and CI was not run again. The figures in the tables come from run 18 (commit
 83c4899) unless a column names another run.
 
 ## Using the repository
