@@ -127,3 +127,9 @@ OPEN rows (utilization 65.3%, no M8 straps). The first sign-off ended SIGNOFF FA
 on ``crossings`` and ``slack`` with ``rtl`` open on its ``tool:`` row (429 of 11,475
 registers, the scan-flop form of the README's open items); ``mutants``, ``drc`` and
 ``goals`` passed.
+
+``make signoff`` exited 2, from its sign-off's failure. The log's own checks after
+the sign-off print four ``RESULT PASS`` lines (clock layers, clock slew, scan shift
+and reset unknowns or scan function; they were not read one by one), and the views
+were written and read back. The run ended at about 13:40 UTC, 6 h 50 min after its
+start, on a machine shared with the sign-offs and checks above.
