@@ -128,8 +128,8 @@ on ``crossings`` and ``slack`` with ``rtl`` open on its ``tool:`` row (429 of 11
 registers, the scan-flop form of the README's open items); ``mutants``, ``drc`` and
 ``goals`` passed.
 
-``make signoff`` exited 2, from its sign-off's failure. The log's own checks after
-the sign-off print four ``RESULT PASS`` lines (clock layers, clock slew, scan shift
-and reset unknowns or scan function; they were not read one by one), and the views
-were written and read back. The run ended at about 13:40 UTC, 6 h 50 min after its
+``make signoff`` exited 2, from its sign-off's failure. Of its own checks, the
+clock-layer report, ``make clock-slew`` and the floorplan check were read as above;
+scan shift, reset unknowns and scan function were not read one by one, and the log
+holds two ``RESULT PASS`` lines. The views were written and read back. The run ended at about 13:40 UTC, 6 h 50 min after its
 start, on a machine shared with the sign-offs and checks above.
