@@ -3,6 +3,9 @@
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
+# The tester's strobe, which launches scan_en: a virtual clock, in phase with clk and hclk at their ports, which
+# the tester drives in this mode.
+create_clock -name scan_strobe -period 10000
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -18,7 +21,8 @@ set_timing_derate -late -cell_delay 1.15 $sram_cells
 
 # TEST MODE
 # test_mode is static and held high. scan_en stays free, so that its tree to the scan flops and the clock
-# gates' test enables is timed from the input delay below, for the change from shift to capture and back.
+# gates' test enables of both clocks is timed from its input delay below, for the change from shift to capture
+# and back.
 set_case_analysis 1 [get_ports test_mode]
 
 # LIMITS
@@ -48,12 +52,20 @@ set_input_delay {*}$clk_arrival -max 3000 [get_ports m_axis_tready]
 set_input_delay {*}$clk_arrival -min 0 [get_ports m_axis_tready]
 
 # CLK: TEST PINS AND SCAN CHAINS 0 TO 6
-set clk_test_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_test_in [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_arrival -max 3000 $clk_test_in
 set_input_delay {*}$clk_arrival -min 0 $clk_test_in
 set_output_delay {*}$clk_arrival -max 3000 $clk_scan_out
 set_output_delay {*}$clk_arrival -min 0 $clk_scan_out
+
+# SCAN ENABLE
+# scan_en reaches the scan flops and clock gates of clk and of hclk, so it is timed against the tester's strobe
+# rather than against either clock, which would make its paths to the other clock's registers a crossing. Its
+# budget counts from clk's mean arrival at the registers, as for the other test inputs: the strobe's latency.
+set_clock_latency [mean_clock_arrival clk] [get_clocks scan_strobe]
+set_input_delay -clock scan_strobe -max 3000 [get_ports scan_en]
+set_input_delay -clock scan_strobe -min 0 [get_ports scan_en]
 
 # HCLK: AHB AND INTERRUPT
 set hclk_arrival [at_mean_arrival hclk]

@@ -542,12 +542,16 @@ constraints, each with its case. C3 and N5 above read as fixed after release 1.2
        the clock gates' test enables.
      - medium
      - ``scan_en`` stays free in the ``shift`` mode's constraints and is timed at
-       100 MHz from its input budget on ``clk``. ``test_mode`` is static in both
-       modes. With ``scan_en`` free, the reset pins reach their synchronizers in
-       ``shift`` too, and their crossings are listed for that mode. Its paths to the
-       456 ``hclk`` scan flops fall under the 1 ns crossing bound and miss it by
-       3.0 ns at SS. A 7 ns bound is refused by the limits, and false paths fail the
-       sign-off's ``exceptions`` and ``constrained``, so the miss is listed in
-       ``signoff/pending``.
-     - Run 23's sign-off, ``slack`` in mode ``shift`` (failed, -3.0 ns) and
-       ``crossings`` (passed with the listed entries, ``--only``).
+       100 MHz from its 3 ns input budget. It reaches registers of both clocks, so its
+       input delay is given against a virtual clock, the tester's strobe, in phase
+       with ``clk`` and ``hclk`` at their ports, whose latency is ``clk``'s mean
+       arrival at the registers. An input delay on ``clk`` alone made its paths to the
+       456 ``hclk`` scan flops a crossing under the 1 ns bound (-3.0 ns at SS); false
+       paths on either clock's copy fail the sign-off's ``exceptions`` and
+       ``constrained``, and a 7 ns bound is refused by the limits. ``test_mode`` is
+       static in both modes. With ``scan_en`` free, the reset pins reach their
+       synchronizers in ``shift`` too, and their crossings are listed for that mode.
+     - Sign-off of run 23's database, ``slack``, ``constrained``, ``exceptions``,
+       ``sdc``, ``clocks`` and ``crossings`` with ``--only`` (passed). Read from its
+       parasitics in a session of its own: ``scan_en`` has +6.19 ns of setup at SS
+       (to an ``hclk`` flop) and +52 ps of hold at FF (to a ``clk`` flop).

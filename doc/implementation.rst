@@ -378,7 +378,9 @@ Timing repair
   ``test_mode`` then stay free, so that hold repair covers the shift paths, and their
   setup is taken off. Both are static in ``func``. Sign-off times ``scan_en`` in
   ``shift`` at 100 MHz, through its tree to the scan flops and the clock gates' test
-  enables, and ``test_mode`` is static in both modes.
+  enables of both clocks, against a virtual clock for the tester's strobe (its
+  latency is ``clk``'s mean arrival at the registers), and ``test_mode`` is static
+  in both modes.
 * After the tree, ``flow/post_cts.tcl`` sources the SDC again, so that port budgets
   count from the mean clock arrival, and repairs setup and hold at SS and FF
   (``CORNERS = slow fast``) with a 15 ps hold margin. The stock step's repair is

@@ -419,10 +419,15 @@ chip's launching and capturing registers should be balanced to that arrival.
      - ``hclk``
      - 450
      - 400
-   * - every data port in ``shift``
+   * - every data port in ``shift`` but ``scan_en``
      - both at 100 MHz
      - 3000
      - 3000
+   * - ``scan_en`` in ``shift``
+     - the tester's strobe, a virtual clock in phase with ``clk`` and ``hclk`` at
+       their ports, counted from ``clk``'s mean arrival
+     - 3000
+     - none (an input)
 
 Every minimum delay is 0. The budgets also assume:
 
@@ -432,7 +437,9 @@ Every minimum delay is 0. The budgets also assume:
 * 30 ps of setup and 8 ps of hold uncertainty, and 5% of on-chip variation on every
   cell and net delay (15% on the SRAMs, whose views are typical only);
 * ``scan_en`` and ``test_mode`` held at 0 in ``func``, and ``test_mode`` held at 1 in
-  ``shift``, where ``scan_en`` is timed from its input budget.
+  ``shift``, where ``scan_en`` is timed from its input budget to the registers and
+  clock gates of both clocks; ``clk`` and ``hclk`` in phase at their ports in
+  ``shift``, as the tester drives them.
 
 Software
 --------

@@ -51,7 +51,7 @@ def fold_branches(lines, source):
     return kept
 
 
-def convert(text, source, corner, arrivals, keep_clock_driver):
+def convert(text, source, corner, arrivals, means, keep_clock_driver):
     lines = fold_branches(list(enumerate(text.splitlines(), 1)), source)
     objects = {}
     references = {}
@@ -90,6 +90,14 @@ def convert(text, source, corner, arrivals, keep_clock_driver):
             objects[match.group(1)] = substitute(match.group(2), objects, where)
             continue
 
+        # A virtual clock's latency given as a clock's mean arrival becomes that corner's measured number.
+        match = re.fullmatch(r"set_clock_latency \[mean_clock_arrival (\w+)\] (.*)", stripped)
+        if match:
+            clock, rest = match.groups()
+            if clock not in means:
+                raise SdcError(f"{where}: no mean clock arrival measured for {clock} at {corner}")
+            stripped = f"set_clock_latency {means[clock]:.2f} {rest}"
+
         command = words[0]
         if command not in SDC_COMMANDS:
             raise SdcError(f"{where}: {command} is not a command this script carries")
@@ -118,7 +126,9 @@ def convert(text, source, corner, arrivals, keep_clock_driver):
                 raise SdcError(f"{where}: [{query} ...] is not an object query")
 
         if command == "create_clock":
-            clock_ports.update(re.findall(r"\[get_ports \{?([\w ]+)\}?\]", stripped)[0].split())
+            # A virtual clock names no port.
+            for names in re.findall(r"\[get_ports \{?([\w ]+)\}?\]", stripped):
+                clock_ports.update(names.split())
         if command == "set_driving_cell":
             ports = set(re.findall(r"\[get_ports \{([\w ]+)\}\]|\[get_ports (\w+)\]", stripped)[0][0].split()) \
                 if "[get_ports" in stripped else set()
@@ -172,8 +182,9 @@ def main():
         arrivals = {clock: (float(value["early_ps"]), float(value["late_ps"]))
                     for clock, value in measured["clocks"].items()}
         references = {clock: value["reference"] for clock, value in measured["clocks"].items()}
+        means = {clock: float(value["mean_ps"]) for clock, value in measured["clocks"].items()}
         with open(args.sdc) as handle:
-            body = convert(handle.read(), args.sdc, args.corner, arrivals, not args.model)
+            body = convert(handle.read(), args.sdc, args.corner, arrivals, means, not args.model)
     except (OSError, ValueError, KeyError, SdcError) as error:
         print(f"write_sdc: {error}", file=sys.stderr)
         return 1
