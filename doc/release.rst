@@ -6,15 +6,19 @@ After release 1.2
 
 Main carries changes that no release has yet: the RTL's register-block reset and
 status crossings (design review C3, N5 and K1 to K3), ``scan_en`` timed in the
-``shift`` mode, the ECO stage's setup check, the trunk drawing's fixes for J1, J2 and
-J6, the tree stage's delay cells beside their loads, and the documents' corrections.
-Run 23 (``runs/2026-12-25-run23.rst``) is ``make signoff`` of that RTL from a clean
-clone (commit 30c8241, its checkout at 41c0b42 from the ECO stage on). Its sign-off
-failed ``crossings`` and ``slack`` in the ``shift`` mode on the new ``scan_en``
-constraint. The crossings are now listed for that mode, and the ``scan_en`` paths to
-the ``hclk`` flops stay a listed miss of -3.0 ns (``signoff/pending``). Every other
-item passed but ``rtl`` on its ``tool:`` row (setup +24.6 ps, hold +13.1 ps, worst
-data transition 63.0 ps). No release is made from run 23.
+``shift`` mode against the tester's strobe (commit 5b1d02e), the ECO stage's setup
+check, the trunk drawing's fixes for J1, J2 and J6, the tree stage's delay cells
+beside their loads, and the documents' corrections. Run 23
+(``runs/2026-12-25-run23.rst``) is ``make signoff`` of that RTL from a clean clone
+(commit 30c8241, its checkout at 41c0b42 from the detailed route on). Its first
+sign-off failed ``crossings`` and ``slack`` in the ``shift`` mode on that commit's
+``scan_en`` constraint. Signed off again at commit 5b1d02e, where no flow file has
+changed, its database ends SIGNOFF OPEN with only ``rtl`` open on its ``tool:`` row,
+as release 1.2 does: setup +24.6 ps at SS, hold +13.1 ps at FF, worst data transition
+63.0 ps at SS, ``shift`` setup +724.5 ps at SS. ``signoff run --release`` on the same database at 5b1d02e fails on ``rtl`` alone (27 items passed), as on release 1.2. No release is made from
+run 23: its checkout moved during the run, so no clean run of one commit has made
+this layout. ``make views`` at 5b1d02e wrote its views again from the same database,
+each read back; release 1.2's views remain the hand-off.
 
 Release 1.2
 -----------

@@ -128,8 +128,72 @@ on ``crossings`` and ``slack`` with ``rtl`` open on its ``tool:`` row (429 of 11
 registers, the scan-flop form of the README's open items); ``mutants``, ``drc`` and
 ``goals`` passed.
 
-``make signoff`` exited 2, from its sign-off's failure. Of its own checks, the
-clock-layer report, ``make clock-slew`` and the floorplan check were read as above;
-scan shift, reset unknowns and scan function were not read one by one, and the log
-holds two ``RESULT PASS`` lines. The views were written and read back. The run ended at about 13:40 UTC, 6 h 50 min after its
-start, on a machine shared with the sign-offs and checks above.
+``make signoff`` exited 2, from its sign-off's failure. Its own checks, read from
+its log: the clock-layer report, ``make clock-slew`` and the floorplan check as
+above, scan shift through all eight chains (``RESULT PASS``, 1,546 to 1,547 flops on
+``clk``, 456 on ``hclk``), reset unknowns (``RESULT PASS``), scan function (``PASS``,
+9 libraries), the GDS read-back and the LEF check passed. The views were written and
+read back; the ``shift`` read-back then gave -2,599.1 ps of setup at FF, from the
+constraint above. The run ended at about 13:40 UTC, 6 h 50 min after its start, on a
+machine shared with the sign-offs and checks above.
+
+Sign-off at commit 5b1d02e
+--------------------------
+
+Commit 5b1d02e gives ``scan_en`` its 3 ns budget on a virtual clock, the tester's
+strobe, in phase with ``clk`` and ``hclk`` at their ports, whose latency is
+``clk``'s mean arrival at the registers; no path from ``scan_en`` is then a
+crossing, and none has an exception. No flow file changed after 41c0b42, so the
+database stands. First, on this database::
+
+    signoff run signoff/ofe.toml --only slack,clocks,constrained,exceptions,sdc,crossings,electrical
+
+passed every item but the pending row, which now matched nothing::
+
+    FAIL  slack        36 of 37 items passed, 732 s
+            fail pending/*: nothing fails under the pending row ofe:slack: remove the row
+
+The row was removed. Read on the same parasitics in an OpenROAD session of its own
+(the sign-off's libraries, ``find_timing_paths`` from ``scan_en`` to each clock's
+registers): setup +6.30 ns to ``clk`` and +6.19 ns to ``hclk`` at SS, hold +113 ps
+and +465 ps at SS, +52 ps and +276 ps at FF. The hand-off ``shift`` SDC written by
+``scripts/views/write_sdc.py`` from run 23's arrivals read back at +724.5 ps setup
+and +24.6 ps hold at SS, +854.5 ps and +13.1 ps at FF, as the sign-off's ``shift``
+mode.
+
+The full sign-off, from a clean clone of 5b1d02e with ``make grade NUM_CORES=4``
+and ``signoff run signoff/ofe.toml --record -j 10 -D work=<run 23's eco variant>``,
+ran from 14:53 to 15:41 UTC::
+
+    OPEN  rtl          3 of 6 items passed, 2800 s
+    SIGNOFF OPEN ofe (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every item passed but ``rtl``, open on its ``tool:`` row: ``slack`` 36 of 36
+(``func`` setup +24.6 ps at SS, hold +13.1 ps at FF; ``shift`` setup +724.5 ps and
+hold +13.1 ps), ``crossings`` 14 of 14, ``electrical``, ``clocks``, ``constrained``,
+``exceptions``, ``sdc``, ``drc``, ``lvs``, ``ir``, ``gatesim``, ``mutants``,
+``bench``, ``coverage`` and the rest. ``lock`` was not applicable in that clone,
+which had no lock beside it; ``signoff run --only lock`` in the same clone with the
+lock beside it passed (2 of 2).
+
+The RTL comparison gave another verdict than at 41c0b42 on the same database: 9 of
+103 outputs, 7,553 of 11,390 registers and 41 of 790 macro inputs different with 129
+RTL registers unpaired, against 429 of 11,475 registers and every other item passed
+in the first sign-off. The miter (``rtl/abc.aig``), ABC's log and its cases
+(``abc.cases``) are byte-identical between the two; ``abc.rest.aig`` (same size) and
+the point list differ. The ``tool:`` row in ``signoff/pending`` records both.
+
+``signoff run --release -j 6`` in the same clone, beside that sign-off from 15:24 to
+16:23 UTC, ended ``SIGNOFF FAIL ofe (not signed off): 27 passed; failed: rtl`` (lock
+not applicable, as above), with a third verdict of the RTL comparison: 9 of 103
+outputs, 7,565 of 11,405 registers and 41 of 790 macro inputs different, 111 RTL and
+49 netlist registers unpaired. Its miter (``rtl/abc.aig``) is byte-identical to the
+other two.
+
+``make views VIEWS_RESULTS=<run 23's eco variant>`` in the same clone then wrote the
+views again and read each back (exit 0): ``shift`` setup +724.5, +811.1 and +854.5 ps
+and hold +24.6, +21.0 and +13.1 ps at SS, TT and FF; ``func`` as the sign-off; the GDS
+read-back and the LEF check passed.
+
+CI (``.ci/run``) passed on a clean clone of 5b1d02e with an empty HOME in 27 min 38 s,
+beside this sign-off.

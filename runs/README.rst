@@ -458,3 +458,13 @@ area from the stage's report.
      - 0 router (route stage)
      -
      - ``2026-12-25-run23.rst``
+   * - run 23, signed off again with ``scan_en`` timed against the tester's strobe
+     - 5b1d02e (run 23's database)
+     - sign-off: SIGNOFF OPEN, only ``rtl`` open on its ``tool:`` row; ``shift`` setup +724.5 ps at SS
+     - +24.6 (func, sign-off)
+     -
+     - +13.1 (FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 14,925 (sign-off)
+     - ``2026-12-25-run23.rst``

@@ -10,13 +10,29 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-24-run18.png)
+![routed layout](runs/2026-12-25-run23.png)
 
-The picture is run 18's signed database (ECO variant, built from commit 83c4899;
-record `runs/2026-12-24-run18.rst`), coloured by unit, with combinational cells
-attributed to the unit whose registers they feed.
+The picture is run 23's signed database (ECO variant; record
+`runs/2026-12-25-run23.rst`), coloured by unit, with combinational cells attributed
+to the unit whose registers they feed.
 
-**Not signed off.** Run 18 is `make signoff` from a clean checkout of commit
+**Not signed off.** Main's latest layout is run 23: `make signoff` from a clean
+clone of commit 30c8241, the first with the register-block reset and status
+crossings mended, whose checkout was brought to 41c0b42 before the stages that read
+the changed files. Its database, signed off again at commit 5b1d02e (no flow file
+changed after 41c0b42; the `shift` mode now times `scan_en`), ends SIGNOFF OPEN with
+only the RTL comparison open, on its `tool:` row, as release 1.2 does: every other
+item passes, with setup +24.6 ps at SS, hold +13.1 ps at FF and the worst data
+transition 63.0 ps at SS in mode `func`, and `scan_en` timed in mode `shift` (setup
++724.5 ps and hold +13.1 ps for the mode). The own checks that its `make signoff`
+ran passed (clock-layer report, `make clock-slew`, scan shift, reset unknowns, scan
+function, the floorplan check with its two OPEN rows). Run 23 is not a release: its
+checkout moved during the run, and no clean run of one commit has made this layout.
+`make views` at 5b1d02e wrote its hand-off views again from the same database, each
+read back (`shift` +724.5 ps setup at SS, +13.1 ps hold at FF); views are build
+products and are not in the repository.
+
+Release 1.2 is run 18, `make signoff` from a clean checkout of commit
 83c4899, the first with the clock trunks drawn by the flow as fixed wiring on M6 and
 M7. Its sign-off ends SIGNOFF OPEN with only the RTL comparison open, on its `tool:`
 row: every other item passes, data transitions (`electrical`, 0 pins over 70 ps,
@@ -59,27 +75,27 @@ objects in another order each time, and global routing follows that order), so
 
 ## Targets and measured results
 
-| target | limit | run 18, release 1.2 (83c4899) | run 17 (b72e486) | run 16 (58f5b5c) | release 1.0, run 8R (a2da154) |
-|---|---|---|---|---|---|
-| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +9.0 ps (func), extracted | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +14.0 ps worst (FF) | +14.2 ps worst | +14.1 ps worst | +8.7 ps (FF) |
-| AHB-Lite clock | 2.5 ns | met | met | met (within the setup figure) | met |
-| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
-| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 19.9 ps, skew of `clk` 54.7 ps at SS) | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | 16.4 ps |
-| max transition, data | 70 ps | met at every corner, worst 68.99 ps at SS (a hold delay cell's net, see open items) | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | 32 pins over |
-| static IR drop | <= 2% per rail | pass (VDD 1.00%, VSS 1.61%) | pass (1.61%) | pass (sign-off `ir`) | VDD 0.78%, VSS 0.94% |
-| DRC, LVS | clean | pass | pass | pass | pass |
-| RTL against the final netlist | pass | open, tool fault, same figures | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
-| layers | signals M1 to M7, power on M8 and M9 | same | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
-| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | met: clock-layer report PASS, 455 trunk nets, 98.96% of 12,435.8 um on M6 and M7, the rest in 2,380 pin accesses | 1,460 problems on 455 trunk nets (router's trunks) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,140 |
-| clock tree as drawn | pin buffer, root at the inner corner, three trunks | same | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder |
-| SLVT share | <= 25% of cells | not counted | not counted | 2.8% of logic cells | 2.7% |
-| outline | L, 3:2, top-right quarter notched, 52% start | 65.6% of the L core (open) | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.3% |
-| cells | <= 100,000 | 94,739 at synthesis | 94,739 at synthesis | 94,739 at synthesis | 95,348 |
-| bench, mutants, coverage | pass | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass |
-| scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass | all eight pass |
-| no assertion before reset, random start | eight seeds | in CI | in CI | all pass (`make random-start`, in CI) | all pass |
+| target | limit | run 23, main (signed at 5b1d02e) | run 18, release 1.2 (83c4899) | run 17 (b72e486) | run 16 (58f5b5c) | release 1.0, run 8R (a2da154) |
+|---|---|---|---|---|---|---|
+| throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +24.6 ps (func), extracted; `scan_en` in `shift` +6.19 ns | +9.0 ps (func), extracted | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +13.1 ps worst (FF) | +14.0 ps worst (FF) | +14.2 ps worst | +14.1 ps worst | +8.7 ps (FF) |
+| AHB-Lite clock | 2.5 ns | met | met | met | met (within the setup figure) | met |
+| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,470 clock-network pins over at any corner, worst 33.52 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
+| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 36.7 ps, skew of `clk` 52.3 ps at SS) | pass (port skew 19.9 ps, skew of `clk` 54.7 ps at SS) | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | 16.4 ps |
+| max transition, data | 70 ps | met at every corner, worst 63.0 ps at SS | met at every corner, worst 68.99 ps at SS (a hold delay cell's net, see open items) | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | 32 pins over |
+| static IR drop | <= 2% per rail | pass (worst rail 1.38%) | pass (VDD 1.00%, VSS 1.61%) | pass (1.61%) | pass (sign-off `ir`) | VDD 0.78%, VSS 0.94% |
+| DRC, LVS | clean | pass | pass | pass | pass | pass |
+| RTL against the final netlist | pass | open, tool fault: 9 outputs and 7,553 registers at 5b1d02e, 429 registers at 41c0b42 on the same database (`signoff/pending`) | open, tool fault, same figures | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
+| layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
+| clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | met: clock-layer report PASS, 533 trunk nets, apart from 2,546 pin accesses | met: clock-layer report PASS, 455 trunk nets, 98.96% of 12,435.8 um on M6 and M7, the rest in 2,380 pin accesses | 1,460 problems on 455 trunk nets (router's trunks) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,140 |
+| clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder below the drawn trunks, with a `BUFx24` at each clock pin (open) | same | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder |
+| SLVT share | <= 25% of cells | 2.5% of logic cells | not counted | not counted | 2.8% of logic cells | 2.7% |
+| outline | L, 3:2, top-right quarter notched, 52% start | 65.3% of the L core (open) | 65.6% of the L core (open) | 65.6% of the L core (open) | 264.06 x 176.04 um die; 65.6% of the L core after routing against the check's 65% (open) | 65.3% |
+| cells | <= 100,000 | 94,859 at synthesis | 94,739 at synthesis | 94,739 at synthesis | 94,739 at synthesis | 95,348 |
+| bench, mutants, coverage | pass | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass |
+| scan shift through every chain | all eight | all eight pass | all eight pass | all eight pass | all eight pass | all eight pass |
+| no assertion before reset, random start | eight seeds | in CI | in CI | in CI | all pass (`make random-start`, in CI) | all pass |
 
 Clock figures of run 18 (`scripts/clock_report.tcl` on the signed database with
 sign-off's parasitics): `clk` insertion 429.0 to 483.7 ps with 54.7 ps of skew at SS,
@@ -126,7 +142,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   `tool:`): on run 11's and run 12's databases it reports 7 outputs and 7,545 registers different
   with the kit's scan-flop function, and passes every item when that function is
   written without its redundant consensus term, which leaves its value unchanged in
-  all eight rows (`runs/2026-12-22-rtl-diagnosis.rst`). `make scan-function` stands
+  all eight rows (`runs/2026-12-22-rtl-diagnosis.rst`). On run 23's database three
+  runs gave three verdicts from byte-identical miters: 429 registers
+  different at 41c0b42, 9 outputs, 7,553 registers and 41 macro inputs at 5b1d02e,
+  and 9 outputs and 7,565 registers in the `--release` run
+  (`runs/2026-12-25-run23.rst`). `make scan-function` stands
   in: it evaluates the next state of every scan flop in the graded libraries and
   fails unless each is a scan multiplexer. Sign-off's `equiv` (final against
   synthesized) and the gate-level bench pass;
@@ -158,7 +178,10 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   naming the path if setup is still negative (`make test-eco-setup` on the gcd case
   fails on release 1.2's script and passes). The session reads changed nets without
   wires, so the check can miss a path that the reroute's extraction puts below zero,
-  and the judge does not check setup;
+  and the judge does not check setup. In run 23 the check took back a five-buffer
+  chain in round 1, and round 2 opened at +20.8 ps on round 1's extraction; a
+  -767.0 ps reading after round 1's halfway buffers, on a path with no target net,
+  was gone after the hold repair, and its cause was not found;
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
@@ -170,15 +193,17 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   hold repaired again): on the tree stage's placement estimate the delay-cell nets
   above 60 ps at SS went from 6 to 0 (`runs/2026-12-24-delay-cells-trial.rst`).
   Its first form (cd2c258, moved before legalization) made it worse in run 21's
-  tree (12 nets). No routed run has used the corrected form, so the routed margin is
-  not known;
+  tree (12 nets). Run 23 is the first routed run with the corrected form: its ECO
+  stage opened with 110 nets above the 63 ps mark (run 18: 176), and its worst data
+  pin at sign-off is 63.0 ps at SS; one run is no proof of the margin;
 - the trunk drawing's review findings (`doc/design_review.rst`): none was fixed in
   release 1.2. On main after it, J1 (a buffer resized at an even site found no
   access point and stopped the ECO stage; a small case in `make test-trunk-wires`
   fails on release 1.2's script and passes), J2 (past 20 trunk nets the drawing
   cleared nothing beside their pins; on run 20's routed database release 1.2's
   script left 14 of 21 cleared nets undrawn, the fix drew all 21) and J6 (drawing
-  order by database order) are fixed, and no full run has used them yet. J3 (fixed
+  order by database order) are fixed, and run 23 drew all 533 of its trunk nets
+  with them (clock-layer report PASS). J3 (fixed
   trunk stacks are not checked against cells that the ECO legalization moves
   beside them), J4 and J5 stay open;
 - the tree stage judges drawn trunk nets by the placement estimate rather than the
@@ -201,7 +226,8 @@ Main after release 1.2 (not yet in a release run):
   and `ACTIVE_SET` cross as one field. The testbench's `bus_reset` sweeps and its
   `busy` run fail on release 1.2's RTL and pass on main (`doc/verification.rst`);
 - `scan_en` timed in the `shift` mode at 100 MHz (it was held by case analysis in
-  both modes);
+  both modes), against a virtual clock for the tester's strobe, since it reaches
+  registers of both clocks (commit 5b1d02e; design review K3);
 - the ECO stage's setup check (above), the trunk drawing's fixes for J1, J2 and J6
   (commit 52c3f97) and the tree stage's delay cells beside their loads (commits
   cd2c258 and ce56634);
@@ -215,29 +241,25 @@ Run 23 is `make signoff` from a clean clone of commit 30c8241, the first with th
 RTL, whose checkout was brought to commit f56adb1 (the ECO stage's setup check)
 during its global route and to 41c0b42 (a testbench sweep) during its detailed
 route, each before the stage that reads the changed files
-(`runs/2026-12-25-run23.rst`, picture `runs/2026-12-25-run23.png`). Its ECO stage
-opened at setup 20.1 ps, hold 7.8 ps and 110 nets above the mark (run 18: 22.8, 9.0
-and 176), its setup check took back a five-buffer chain, and its judge passed after
-round 2 with the worst data pin at 63.00 ps. Its sign-off failed `crossings` and
-`slack` in the `shift` mode only, on the new `scan_en` constraint (its input delay was
-on `clk` alone, so its paths to the 456 `hclk` scan flops fell under the 1 ns crossing
-bound, and the reset pins' crossings had no entry for that mode). The crossings are
-now listed for that mode (`--only crossings` passes on the same database). The
-`scan_en` paths to the `hclk` flops stay a miss of -3.0 ns at SS, listed in
-`signoff/pending` (`ofe:slack`, mode `shift` only): a 7 ns bound gave +3.00 ns but the
-limits refuse a `set_max_delay` over 1 ns (commit 819fa1b), and false paths failed
-`exceptions` and `constrained` (commit fb08bec), so the constraints are back to run
-23's. Every other item of its sign-off passed but `rtl`, open on its `tool:` row,
-with setup +24.6 ps at SS, hold +13.1 ps at FF and the worst data transition 63.0 ps
-at SS in mode `func`; the clock-layer report, `make clock-slew` and the floorplan
-check (its two OPEN rows) passed. No full sign-off with the crossing entries has run.
+(`runs/2026-12-25-run23.rst`, picture `runs/2026-12-25-run23.png`). It is the first
+routed run with the tree stage's delay cells beside their loads, the trunk
+drawing's fixes and the ECO stage's setup check. Its ECO stage opened at setup
+20.1 ps, hold 7.8 ps and 110 nets above the mark (run 18: 22.8, 9.0 and 176), its
+setup check took back a five-buffer chain, and its judge passed after round 2 with
+the worst data pin at 63.00 ps. Its first sign-off (at 41c0b42) failed `crossings`
+and `slack` in the `shift` mode only, on that commit's `scan_en` constraint: its
+input delay was on `clk` alone, so its paths to the 456 `hclk` scan flops fell
+under the 1 ns crossing bound (-3.0 ns at SS), and the reset pins' crossings had no
+entry for that mode. A 7 ns bound (commit 819fa1b) is refused by the limits, and
+false paths (commit fb08bec) fail `exceptions` and `constrained`. Commit 5b1d02e
+lists the reset crossings for the `shift` mode and times `scan_en` against the
+tester's strobe; its sign-off of the same database ends SIGNOFF OPEN on the `tool:`
+row alone (above and the run record). `signoff run --release` on the same database at 5b1d02e fails on `rtl` alone (27 items passed), as on release 1.2.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 2792ffe with
-an empty HOME in 18 min 34 s, beside run 23's global route (commit 29eefe5: 521 s on
-run 18's machine alone). Later commits change documents, run records, the crossing
-entries and `signoff/pending`, with the constraints as they were; `signoff run
---early` passed with them on run 23's placed database, and CI was not run again. The figures in the tables come from run 18 (commit
-83c4899) unless a column names another run.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 5b1d02e with
+an empty HOME in 27 min 38 s, beside that sign-off. Later commits change documents,
+run records and the `tool:` row's text in `signoff/pending`. The figures in the
+tables come from run 18 (commit 83c4899) unless a column names another run.
 
 ## Using the repository
 
