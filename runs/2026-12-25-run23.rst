@@ -56,7 +56,7 @@ chained five buffers on a multiplier net, as run 20's round 1 did with eight, an
 the new setup check took them back and put one buffer halfway. The -767.0 ps read
 after the halfway buffers stayed through the setup check, which found no target net
 on that path, and was gone after the guarded net's buffer, two clock size steps and
-the hold repair. Its cause was not found.
+the hold repair. No path end had it (below: The -767.0 ps reading of round 1).
 
 ::
 
@@ -136,6 +136,25 @@ above, scan shift through all eight chains (``RESULT PASS``, 1,546 to 1,547 flop
 read back; the ``shift`` read-back then gave -2,599.1 ps of setup at FF, from the
 constraint above. The run ended at about 13:40 UTC, 6 h 50 min after its start, on a
 machine shared with the sign-offs and checks above.
+
+The -767.0 ps reading of round 1
+--------------------------------
+
+Round 1's repair session was run again on run 23's routed database: the command
+that ``make -n eco-session`` prints, at 4 threads, with ``flow/eco.tcl`` replaced by
+a copy cut after the halfway buffers with report commands appended, in five
+sessions; the copies are not in the repository. It reads -767.0 ps again at
+the same point. There, OpenSTA's worst slack (``sta::worst_slack_cmd max``, which
+the stage's ``eco:`` lines print) is -767.0 ps and ``report_tns`` -802.0 ps, while
+every path search in the same session gives -35.0 ps: ``report_checks`` per corner
+and per group, ``find_timing_paths`` over all groups, ``report_check_types -max_delay
+-violators``, and the pins' own ``slack_max`` at every ``D``, ``SI``, ``SE``, SRAM
+input, clock-gate enable and output (the worst, ``product_even[18]$_DFF_P_/D``, is
+the path that the setup check then repaired). The three halfway buffers' pins read
++438.7 to +629.9 ps. So the -767.0 ps is held by the worst-slack and total-slack
+queries alone, with no path end behind it, until the hold repair's timing update;
+the stage's checks read path searches, not that query. Why the query holds it was
+not found.
 
 Sign-off at commit 5b1d02e
 --------------------------

@@ -179,9 +179,12 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   fails on release 1.2's script and passes). The session reads changed nets without
   wires, so the check can miss a path that the reroute's extraction puts below zero,
   and the judge does not check setup. In run 23 the check took back a five-buffer
-  chain in round 1, and round 2 opened at +20.8 ps on round 1's extraction; a
-  -767.0 ps reading after round 1's halfway buffers, on a path with no target net,
-  was gone after the hold repair, and its cause was not found;
+  chain in round 1, and round 2 opened at +20.8 ps on round 1's extraction; the
+  -767.0 ps that its log reads after round 1's halfway buffers comes from OpenSTA's
+  worst-slack query alone: run again, every path search in that session (the ones
+  the checks use) reads -35.0 ps there, and no path end has -767 ps; why the query
+  holds it until the hold repair was not found, and the stage's `eco:` slack lines
+  still print that query;
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
@@ -256,9 +259,9 @@ lists the reset crossings for the `shift` mode and times `scan_en` against the
 tester's strobe; its sign-off of the same database ends SIGNOFF OPEN on the `tool:`
 row alone (above and the run record). `signoff run --release` on the same database at 5b1d02e fails on `rtl` alone (27 items passed), as on release 1.2.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 5b1d02e with
-an empty HOME in 27 min 38 s, beside that sign-off. Later commits change documents,
-run records and the `tool:` row's text in `signoff/pending`. The figures in the
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit f7931ce with
+an empty HOME in 17 min 50 s (and on 5b1d02e in 27 min 38 s, beside that sign-off).
+Later commits change documents and run records only. The figures in the
 tables come from run 18 (commit 83c4899) unless a column names another run.
 
 ## Using the repository
