@@ -214,8 +214,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   times the estimate, inside the 1.2 that its 33 ps mark allows
   (`runs/2026-12-24-clock-layers-attempt5.rst`);
 - M8 supply straps, after three grids;
-- utilization after routing, after three attempts: 65.6% in runs 16 and 17 (best 65.3%,
-  run 11 and pass 12a) against 65%; the repair after global routing at its 10%
+- utilization after routing, after three attempts: 65.6% in runs 16, 17 and 18, 65.3%
+  in run 23 (best 65.3%, runs 11 and 23 and pass 12a) against 65%; the repair after global routing at its 10%
   transition margin adds about 3,100 buffers (0.9 point), and the transition
   step's buffers and hold cells add 0.3 point.
 
