@@ -261,7 +261,8 @@ row alone (above and the run record). `signoff run --release` on the same databa
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit f7931ce with
 an empty HOME in 17 min 50 s (and on 5b1d02e in 27 min 38 s, beside that sign-off).
-Later commits change documents and run records only. The figures in the
+Later commits change documents, run records and the wording of two rows in
+`signoff/pending`. The figures in the
 tables come from run 18 (commit 83c4899) unless a column names another run.
 
 ## Using the repository
