@@ -312,7 +312,8 @@ Clocks and resets
   source. ``hclk``'s period must be at most six ``clk`` periods. Both ports expect
   a BUFx4-class driver, and both clocks run at 100 MHz in scan shift.
 * ``rst_n`` may be asserted and released asynchronously. The block synchronizes
-  both edges, so the core is in reset 3 to 5 ``clk`` edges after ``rst_n`` falls.
+  both edges, so the core is in reset 3 to 5 ``clk`` edges after ``rst_n`` falls,
+  and ``rst_n`` must stay low over at least five rising ``clk`` edges.
   The stream sink must be reset with the core: a core reset withdraws
   ``m_axis_tvalid`` without a handshake and ends the tile in flight without
   ``tlast``.

@@ -358,9 +358,9 @@ never samples it half changed.
 
 The core asks for a bundle with a level that it holds from its reset until a bundle
 has arrived, and the register block sends one whenever it sees that level and no
-handshake is in progress. A core reset of any length therefore gets the bundle
-again. A bundle takes effect from the ``clk`` cycle after it arrives: a descriptor
-accepted on the same edge uses the previous bundle.
+handshake is in progress. A core reset therefore gets the bundle again, also one
+shorter than an ``hclk`` period. A bundle takes effect from the ``clk`` cycle after
+it arrives: a descriptor accepted on the same edge uses the previous bundle.
 ``CONFIG`` itself can be written at any time and changes nothing in the core until
 the next ``APPLY``. The core takes ``THRESHOLD`` and ``COEF_SET`` from its copy of
 the last bundle when it accepts a tile's descriptor, and the tile uses them to its
@@ -408,8 +408,9 @@ Resets
    * - event
      - effect
    * - ``rst_n`` low (core reset)
-     - The tiles in reception, warp and back end are discarded. The stream input
-       discards to the next ``tuser`` after the reset. ``s_axis_tready`` and
+     - ``rst_n`` must stay low over at least five rising ``clk`` edges. The tiles in
+       reception, warp and back end are discarded. The stream input discards to the
+       next ``tuser`` after the reset. ``s_axis_tready`` and
        ``m_axis_tvalid`` fall within 3 to 5 ``clk`` edges after ``rst_n`` falls and stay 0
        until the reset has been released and the configuration bundle has arrived.
        Beats taken before ``s_axis_tready`` falls belong to a tile that the reset

@@ -20,6 +20,10 @@ run 23: its checkout moved during the run, so no clean run of one commit has mad
 this layout. ``make views`` at 5b1d02e wrote its views again from the same database,
 each read back; release 1.2's views remain the hand-off.
 
+The interface specification now states a least length of the core reset: ``rst_n``
+must stay low over at least five rising ``clk`` edges (Resets). The RTL is
+unchanged; it holds for release 1.2 too.
+
 Release 1.2
 -----------
 

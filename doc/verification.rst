@@ -25,7 +25,9 @@ Runs
      - random ``tvalid`` gaps and ``m_axis_tready`` stalls; port outputs do not
        change when inputs flip in mid-cycle
    * - ``core_reset``
-     - ``rst_n`` alone in mid-tile and as a one-edge pulse with beats in the FIFO;
+     - ``rst_n`` alone in mid-tile, and as a one-edge pulse (shorter than the
+       interface's least length) with beats in the FIFO and both streams held off
+       for eight edges after it;
        the applied configuration survives; a descriptor waits across the release;
        ports closed from the 4th edge after ``rst_n`` falls
    * - ``bus_reset``
