@@ -23,9 +23,24 @@ read_spef -corner fast $::env(ECO_IN)/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M6-M7
 report_check_types -max_slew -max_capacitance -violators -format end > $::env(ECO_OUT)/eco_before.rpt
+# The worst slack is read from a path search, as the stage's checks read it. In run 23 OpenSTA's worst-slack query
+# read -767.0 ps after round 1's halfway buffers while every path search in the session read -35.0 ps, and no path
+# end had -767 ps. Each path is read as it is found, since the next search deletes it.
+proc eco_worst {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no $delay path found"
+  }
+  return [format %.1f $worst]
+}
 proc eco_slack {label} {
-  puts "eco: $label: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-        hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  puts "eco: $label: setup [eco_worst max] ps, hold [eco_worst min] ps"
 }
 eco_slack "before"
 
@@ -604,6 +619,71 @@ proc eco_settled_nets {inst} {
   }
   return 1
 }
+# A neighbour stays where it is if its box comes within 0.2 um of a trunk net's fixed M1 or M2 shape, or of its V1
+# or V2 via, on a net that the neighbour has no pin on (design review J3). An unchanged trunk keeps its fixed stack,
+# and a cell moved under it pairs two fixed shapes, which the detailed router's spacing check does not report. The
+# trunk nets are those with fixed wiring (the route stage's drawing); the shapes are binned in 2 um squares.
+set eco_stack_margin 200
+set eco_stack_bin 2000
+set eco_stack_bins [dict create]
+set eco_stack_shapes 0
+set eco_stack_nets 0
+proc eco_stack_add {x0 y0 x1 y1 name} {
+  set m $::eco_stack_margin
+  set box [list [expr {$x0 - $m}] [expr {$y0 - $m}] [expr {$x1 + $m}] [expr {$y1 + $m}] $name]
+  for {set bx [expr {($x0 - $m) / $::eco_stack_bin}]} {$bx <= ($x1 + $m) / $::eco_stack_bin} {incr bx} {
+    for {set by [expr {($y0 - $m) / $::eco_stack_bin}]} {$by <= ($y1 + $m) / $::eco_stack_bin} {incr by} {
+      dict lappend ::eco_stack_bins [list $bx $by] $box
+    }
+  }
+  incr ::eco_stack_shapes
+}
+set eco_paths [odb::dbWirePathItr]
+set eco_path [odb::dbWirePath]
+set eco_item [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] ne "FIXED"} continue
+  incr eco_stack_nets
+  set name [$net getName]
+  $eco_paths begin [$net getWire]
+  while {[$eco_paths getNextPath $eco_path]} {
+    while {[$eco_paths getNextShape $eco_item]} {
+      set shape [$eco_item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      eco_stack_add [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $name
+    }
+  }
+}
+puts "eco: $eco_stack_shapes M1, M2, V1 and V2 shapes of $eco_stack_nets fixed trunk nets hold the cells beside them"
+proc eco_beside_stack {inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set own [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set own [[$iterm getNet] getName] 1 }
+  }
+  for {set bx [expr {$x0 / $::eco_stack_bin}]} {$bx <= $x1 / $::eco_stack_bin} {incr bx} {
+    for {set by [expr {$y0 / $::eco_stack_bin}]} {$by <= $y1 / $::eco_stack_bin} {incr by} {
+      if {![dict exists $::eco_stack_bins [list $bx $by]]} continue
+      foreach shape [dict get $::eco_stack_bins [list $bx $by]] {
+        lassign $shape sx0 sy0 sx1 sy1 name
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && ![dict exists $own $name]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 # A resized cell that the legalizer moves more than 2 um takes its old cell and place again, and its output net gets
 # a BUFx4f beside it instead, where that output has more than 20 ps of setup slack; the placement goes back to where
 # it stood before legalization and is legalized again (up to three times). In the second round's trial on run 15's
@@ -629,6 +709,7 @@ for {set attempt 1} {1} {incr attempt} {
     dict set changed_places $name [list $x $y]
   }
   set free_neighbours 0
+  set stack_neighbours 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $changed_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -644,13 +725,16 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     if {$near && ![eco_clock_cell $inst] && [eco_short_nets $inst] && [eco_settled_nets $inst]} {
-      incr free_neighbours
-      continue
+      if {![eco_beside_stack $inst]} {
+        incr free_neighbours
+        continue
+      }
+      incr stack_neighbours
     }
     $inst setPlacementStatus LOCKED
   }
   puts "eco: legalization $attempt: [dict size $changed_places] new or resized cells,\
-    $free_neighbours unchanged cells beside them free to move"
+    $free_neighbours unchanged cells beside them free to move, $stack_neighbours held beside trunk stacks"
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -795,7 +879,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $changed new, resized or moved cells; wires of $cleared nets cleared"
+# Some nets of changed cells have lost their wires before this point: in run 23's second round all 17 nets that its
+# 6 changed cells had in round 1's routed database (which step of the session takes them was not traced). The line
+# counts both: the nets of changed cells now without wires, and those whose wires were cleared here.
+set unrouted 0
+foreach name [dict keys $changed_nets] {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $changed new, resized or moved cells; $unrouted of their [dict size $changed_nets] nets without wires for\
+  the router ($cleared of them cleared here, the rest already without wires)"
 set stream [open $::env(ECO_OUT)/eco_changed_nets.txt w]
 puts $stream [join [lsort [dict keys $changed_nets]] \n]
 close $stream
