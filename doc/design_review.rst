@@ -471,9 +471,17 @@ was run for it. Release 1.2 (run 18) carries none of the fixes below.
        not report (read in its public source).
      - medium
      - Lock the cells within 0.2 um of a trunk stack in the ECO legalization, or
-       redraw every trunk whose stack stands beside a moved cell.
+       redraw every trunk whose stack stands beside a moved cell. Fixed after
+       release 1.2 for unchanged cells (commit 05e9fde): the ECO legalization holds
+       every unchanged neighbour within 0.2 um of a fixed trunk net's M1, M2, V1 or
+       V2 shape on a net it has no pin on. New and resized cells are not held.
      - Counted on the trial; no moved cell was simulated. Sign-off's ``drc`` passed
-       on run 18's signed database. Not fixed.
+       on run 18's signed database. After the fix, ``make test-eco-setup`` on the
+       gcd case holds 5 and 4 neighbours, and run 23E's first round 250 and 257.
+       ``scripts/trials/stack_census.tcl`` (a trial script, not a check) finds no
+       cell obstruction and no pin of another net on M1 or M2 within 18 nm of a
+       trunk shape on run 23's routed database nor on its signed ECO database, and 4,904
+       within 60 nm on the routed one.
    * - J4
      - The drawing's index holds other cells' M2 pin shapes but no cell obstructions
        and no M1, while the kit's flops, latches and clock gates carry M2

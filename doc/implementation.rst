@@ -773,6 +773,29 @@ reroute, extracted with the platform's rules outside the test, read +55.4 ps at 
 With the clock 10 ps short of the worst path, the round stops the stage and names
 that path.
 
+Slack lines. Each ``eco:`` line of setup and hold reads the worst path of a path
+search, as the round's checks do. Run 23's round 1 printed OpenSTA's worst-slack
+query there, which read -767.0 ps after the halfway buffers and through the setup
+check while every path search in the session read -35.0 ps and no path end had
+-767 ps; why the query held that value was not found. Run 23E (below) prints -35.0 ps
+after the halfway buffers and +16.3 ps after the setup check at the same point.
+
+Trunk stacks. The legalization holds in place every unchanged neighbour whose box
+comes within 0.2 um of a fixed trunk net's M1 or M2 shape, or of its V1 or V2 via, on
+a net that the neighbour has no pin on (design review J3). An unchanged trunk keeps
+its fixed stack, and a cell moved under it would pair two fixed shapes, which the
+detailed router's spacing check does not report. New and resized cells are not held,
+since they must move to be legalized. On run 23's routed database the round reads
+5,330 such shapes of 533 trunk nets and holds 250 neighbours in its first
+legalization and 257 in its second.
+
+Changed nets. The round clears the wires of every net of a new, resized or moved
+cell; some of those nets have lost their wires before that point (in run 23's
+second round all 17 that its changed cells had in round 1's routed database, so the
+stage printed "wires of 0 nets cleared"; which step takes them was not traced). The
+line now counts the nets of changed cells left without wires and how many the round
+cleared itself.
+
 Repeatability
 -------------
 
