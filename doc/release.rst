@@ -24,6 +24,14 @@ The interface specification now states a least length of the core reset: ``rst_n
 must stay low over at least five rising ``clk`` edges (Resets). The RTL is
 unchanged; it holds for release 1.2 too.
 
+Commit 05e9fde changes the ECO stage: its legalization holds unchanged cells beside
+the drawn trunks' stacks in place (design review J3), its ``eco:`` slack lines read
+path searches, and its changed-net line counts the nets left without wires. Run 23E
+(``runs/2026-12-25-run23E.rst``) ran that stage on run 23's routed database and
+signed it off: SIGNOFF OPEN with only ``rtl`` open on its ``tool:`` row, setup +25.0
+ps at SS, hold +13.3 ps at FF, worst data transition 63.0 ps at SS. It is not a
+release: its route is run 23's.
+
 Release 1.2
 -----------
 

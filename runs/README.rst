@@ -468,3 +468,13 @@ area from the stage's report.
      - 0 (sign-off ``drc``)
      - 14,925 (sign-off)
      - ``2026-12-25-run23.rst``
+   * - run 23E, the ECO stage of 05e9fde (trunk stacks hold their neighbours) on run 23's routed database
+     - 05e9fde (run 23's route)
+     - sign-off: SIGNOFF OPEN, only ``rtl`` open on its ``tool:`` row; ``shift`` setup +723.9 ps at SS
+     - +25.0 (func, sign-off)
+     -
+     - +13.3 (FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 14,925 (sign-off)
+     - ``2026-12-25-run23E.rst``

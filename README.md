@@ -10,11 +10,11 @@ residual flow and streams out one flow vector with a confidence per pixel. A
 is one flat level in ASAP7 at 1.0 GHz with eight SRAM macros in an L-shaped
 outline.
 
-![routed layout](runs/2026-12-25-run23.png)
+![routed layout](runs/2026-12-25-run23E.png)
 
-The picture is run 23's signed database (ECO variant; record
-`runs/2026-12-25-run23.rst`), coloured by unit, with combinational cells attributed
-to the unit whose registers they feed.
+The picture is run 23E's signed database (run 23's route with the ECO stage of
+commit 05e9fde; record `runs/2026-12-25-run23E.rst`), coloured by unit, with
+combinational cells attributed to the unit whose registers they feed.
 
 **Not signed off.** Main's latest layout is run 23: `make signoff` from a clean
 clone of commit 30c8241, the first with the register-block reset and status
@@ -31,6 +31,14 @@ checkout moved during the run, and no clean run of one commit has made this layo
 `make views` at 5b1d02e wrote its hand-off views again from the same database, each
 read back (`shift` +724.5 ps setup at SS, +13.1 ps hold at FF); views are build
 products and are not in the repository.
+
+Run 23E is main's ECO stage (commit 05e9fde: unchanged cells beside the drawn
+trunks' stacks stay in place, the stage's slack lines read path searches) run on
+run 23's routed database, then the sequence that `make signoff` runs after the flow
+(`scripts/signoff.sh`). Its sign-off ends SIGNOFF OPEN with only the RTL comparison
+open on its `tool:` row, 27 items passed: setup +25.0 ps at SS, hold +13.3 ps at FF,
+worst data transition 63.0 ps at SS, `shift` setup +723.9 ps. Its own checks and
+views passed as run 23's did. It is not a release either: its route is run 23's.
 
 Release 1.2 is run 18, `make signoff` from a clean checkout of commit
 83c4899, the first with the clock trunks drawn by the flow as fixed wiring on M6 and
@@ -75,18 +83,18 @@ objects in another order each time, and global routing follows that order), so
 
 ## Targets and measured results
 
-| target | limit | run 23, main (signed at 5b1d02e) | run 18, release 1.2 (83c4899) | run 17 (b72e486) | run 16 (58f5b5c) | release 1.0, run 8R (a2da154) |
+| target | limit | run 23E, main (ECO stage of 05e9fde on run 23's route) | run 18, release 1.2 (83c4899) | run 17 (b72e486) | run 16 (58f5b5c) | release 1.0, run 8R (a2da154) |
 |---|---|---|---|---|---|---|
 | throughput, workload run | >= 30.7 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s | 54.78 Mpixel/s |
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | +24.6 ps (func), extracted; `scan_en` in `shift` +6.19 ns | +9.0 ps (func), extracted | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +21.2 ps |
-| hold at SS, TT and FF | >= 0 | +13.1 ps worst (FF) | +14.0 ps worst (FF) | +14.2 ps worst | +14.1 ps worst | +8.7 ps (FF) |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | +25.0 ps (func), extracted; `shift` +723.9 ps | +9.0 ps (func), extracted | +14.8 ps (func), extracted | +8.9 ps (func), extracted | +21.2 ps |
+| hold at SS, TT and FF | >= 0 | +13.3 ps worst (FF) | +14.0 ps worst (FF) | +14.2 ps worst | +14.1 ps worst | +8.7 ps (FF) |
 | AHB-Lite clock | 2.5 ns | met | met | met | met (within the setup figure) | met |
-| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,470 clock-network pins over at any corner, worst 33.52 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
-| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew 36.7 ps, skew of `clk` 52.3 ps at SS) | pass (port skew 19.9 ps, skew of `clk` 54.7 ps at SS) | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | 16.4 ps |
+| max transition, clock | 40 ps on every clock net at SS, TT and FF | met: 0 of 16,470 clock-network pins over at any corner, worst 35.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner (`make clock-slew`) | met: 0 of 16,269 clock-network pins over at any corner, worst 37.99 ps at SS (`make clock-slew`) | not taken; sign-off `clocks` at register pins 26.9 ps (TT) |
+| port skew at port registers | sign-off `clocks`, 50 ps | pass (port skew of `clk` 19.9 ps at SS in `func`) | pass (port skew 19.9 ps, skew of `clk` 54.7 ps at SS) | pass (port skew 19.1 ps, skew of `clk` 56.3 ps at SS) | pass (skew of `clk` 56.4 ps at SS, run 13 failed at 62.3 ps port skew) | 16.4 ps |
 | max transition, data | 70 ps | met at every corner, worst 63.0 ps at SS | met at every corner, worst 68.99 ps at SS (a hold delay cell's net, see open items) | met at every corner, worst 68.3 ps at SS | met at every corner, worst 69.7 ps at SS (run 15: 6 pins over, 89.5 ps) | 32 pins over |
 | static IR drop | <= 2% per rail | pass (worst rail 1.38%) | pass (VDD 1.00%, VSS 1.61%) | pass (1.61%) | pass (sign-off `ir`) | VDD 0.78%, VSS 0.94% |
 | DRC, LVS | clean | pass | pass | pass | pass | pass |
-| RTL against the final netlist | pass | open, tool fault: 9 outputs and 7,553 registers at 5b1d02e, 429 registers at 41c0b42 on the same database (`signoff/pending`) | open, tool fault, same figures | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
+| RTL against the final netlist | pass | open, tool fault: 9 outputs and 7,553 registers, as run 23 at 5b1d02e and twice more on run 23's database at 7008447 (`signoff/pending`) | open, tool fault, same figures | open, tool fault, same figures | open, tool fault (`signoff/pending`); equivalence to the synthesized netlist and the gate-level bench pass | 96 outputs, 7,531 registers |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same | same | signals M2 to M7; supply straps on M9 only, M8 as via pads (open) | same |
 | clock trunks on M6 and M7 only | no trunk wire below M6 beyond pin access | met: clock-layer report PASS, 533 trunk nets, apart from 2,546 pin accesses | met: clock-layer report PASS, 455 trunk nets, 98.96% of 12,435.8 um on M6 and M7, the rest in 2,380 pin accesses | 1,460 problems on 455 trunk nets (router's trunks) | 1,434 problems on 455 trunk nets (open, four attempts) | 1,140 |
 | clock tree as drawn | pin buffer, root at the inner corner, three trunks | stock tree builder below the drawn trunks, with a `BUFx24` at each clock pin (open) | same | same | stock tree builder with a `BUFx24` at each clock pin; root and trunks not built (open) | stock tree builder |
@@ -146,7 +154,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   runs gave three verdicts from byte-identical miters: 429 registers
   different at 41c0b42, 9 outputs, 7,553 registers and 41 macro inputs at 5b1d02e,
   and 9 outputs and 7,565 registers in the `--release` run
-  (`runs/2026-12-25-run23.rst`). `make scan-function` stands
+  (`runs/2026-12-25-run23.rst`); tried again at 7008447, two runs of `rtl` alone on
+  that database and run 23E's sign-off all gave the 5b1d02e verdict. `make scan-function` stands
   in: it evaluates the next state of every scan flop in the graded libraries and
   fails unless each is a scan multiplexer. Sign-off's `equiv` (final against
   synthesized) and the gate-level bench pass;
@@ -183,8 +192,8 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   -767.0 ps that its log reads after round 1's halfway buffers comes from OpenSTA's
   worst-slack query alone: run again, every path search in that session (the ones
   the checks use) reads -35.0 ps there, and no path end has -767 ps; why the query
-  holds it until the hold repair was not found, and the stage's `eco:` slack lines
-  still print that query;
+  holds it until the hold repair was not found. Since commit 05e9fde the stage's
+  `eco:` slack lines read path searches (run 23E: -35.0 ps there);
 - the data transition margin on nets from the tree stage's hold delay cells: run
   18's worst pin, `_109541_/A` at 68.99 ps at SS, ends a net from an `HB4xp67` 8.6 um
   away, which the ECO stage's first round repaired only to 68.9 ps and its judge
@@ -208,7 +217,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   order by database order) are fixed, and run 23 drew all 533 of its trunk nets
   with them (clock-layer report PASS). J3 (fixed
   trunk stacks are not checked against cells that the ECO legalization moves
-  beside them), J4 and J5 stay open;
+  beside them) is fixed for unchanged cells since commit 05e9fde, which holds them
+  in place (run 23E: 250 and 257 held in round 1); new and resized cells still move
+  beside stacks, and a trial census (`scripts/trials/stack_census.tcl`) found no cell
+  metal within 18 nm of a trunk shape on run 23's and run 23E's signed databases.
+  J4 and J5 stay open;
 - the tree stage judges drawn trunk nets by the placement estimate rather than the
   drawing's wire model; on the trial the extracted drawn trunks read at most 1.09
   times the estimate, inside the 1.2 that its 33 ps mark allows
