@@ -853,6 +853,27 @@ thread count from the tree step on, so the stage is made safe against the spread
 instead: the ECO stage's judge reads the database that the sign-off reads, whatever
 path a run took to it (ECO stage).
 
+The tree stage was run again from run 23's placed database (the Makefile of commit
+05e9fde, whose tree stage is run 23's), ten times, beside other runs on the same
+15-core machine, to find what sets the order. Where the line says so, the Linux
+kernel's address-space randomization was off for the whole stage (``setarch -R``):
+
+* 4 threads, randomization off: two runs, two databases.
+* 1 thread, randomization on: four runs, three databases (two runs agreed).
+* 1 thread, randomization off: four runs, two databases (three runs agreed).
+
+The logs of all ten were the same line for line but for times and the database
+checksum. The DEF of eight of the databases (the two of the agreeing pair at one
+thread with randomization on were deleted unread) is one of two files that differ
+only in the order of one net's three pins (``net12453``), one of them equal to run
+23's own tree at 12 threads. So the design was the same in each one read, and
+neither one thread nor a fixed address layout makes its order repeat; the cause
+was not found, and the stage keeps its 12 threads (one thread took about 31 minutes
+against 27). Global routing at one thread with randomization off, started twice
+from one of these tree databases, spent 56 minutes in pin access alone (6.6 at 12
+threads) and 110 minutes in all (about 55 at 12), and the two wrote one database
+byte for byte; one pair. The record is ``runs/2026-12-25-tree-order-trials.rst``.
+
 Sign-off build
 --------------
 

@@ -478,3 +478,13 @@ area from the stage's report.
      - 0 (sign-off ``drc``)
      - 14,925 (sign-off)
      - ``2026-12-25-run23E.rst``
+   * - tree stage order trials on run 23's placed database (1 and 4 threads, address randomization on and off)
+     - 05e9fde (run 23's placement)
+     - tree stage, ten runs; global route twice
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-25-tree-order-trials.rst``

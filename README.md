@@ -176,7 +176,11 @@ Open, each with its figure and reason in `signoff/pending` unless it says otherw
   tree step's database checksum, its global route lines are the same, and it parts
   at the detailed route's first iteration (25,363 violations against 25,567); its
   ECO stage opened at setup 21.9 ps, hold 9.0 ps and 171 nets above the mark (run
-  18: 22.8, 9.0, 176; run 19: 21.4, 9.0, 164);
+  18: 22.8, 9.0, 176; run 19: 21.4, 9.0, 164). Ten runs of the tree stage from run
+  23's placed database, at 4 threads and at one, with the kernel's address
+  randomization on and off, all wrote the same design and no setting gave one object
+  order: one thread with randomization off gave two databases in four runs
+  (`runs/2026-12-25-tree-order-trials.rst`);
 - the ECO stage's transition repair could cost setup unchecked, a defect of release
   1.2 that run 20 shows: its first round split a 28.6 um net from the AOI211x1
   `_169533_` with eight `BUFx4f` (about 170 ps), since the repair judges the nets it
