@@ -276,8 +276,9 @@ lists the reset crossings for the `shift` mode and times `scan_en` against the
 tester's strobe; its sign-off of the same database ends SIGNOFF OPEN on the `tool:`
 row alone (above and the run record). `signoff run --release` on the same database at 5b1d02e fails on `rtl` alone (27 items passed), as on release 1.2.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit d4ca9df with
-an empty HOME in 17 min 26 s (and on a711509 in 16 min 33 s). The figures in the
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit aa0ccf0 with
+an empty HOME in 18 min 26 s (and on d4ca9df in 17 min 26 s). Later commits change
+this line only. The figures in the
 tables come from run 18 (commit 83c4899) unless a column names another run; the
 first column's from run 23E (commit 05e9fde's ECO stage on run 23's route).
 
